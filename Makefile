@@ -18,7 +18,15 @@ TIME := /usr/bin/time -f "%e s, peak %M kB"
 
 BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# The top is built on the routed slice's views. SLICE_VIEW_SOURCE=place builds it on the placed
+# slice's instead, to start the top's floorplan and placement before the slice is routed.
+SLICE_VIEW_SOURCE ?= final
+SLICE_PLACED_VIEWS := $(BUILD)/wvac_slice/views_placed
+ifeq ($(SLICE_VIEW_SOURCE),place)
+SLICE_VIEWS := $(SLICE_PLACED_VIEWS)
+else
 SLICE_VIEWS := $(BUILD)/wvac_slice/views
+endif
 
 SDC_wvac_slice ?= constraints/wvac_slice.sdc
 MACRO_LEFS_wvac_slice := $(BANK_LEF)
@@ -113,15 +121,15 @@ $(eval $(call block_rules,wvac_slice))
 $(eval $(call block_rules,wvac))
 
 # SLICE VIEWS FOR THE TOP
-# Abstract and timing model come from the placed slice, one corner a session.
+# Abstract and slow timing model of the placed slice, for an early top.
 $(BUILD)/wvac_slice/stamps/views: $(BUILD)/wvac_slice/3_place.odb $(wvac_slice_COMMON) flow/lib/views.tcl FORCE
 	$(stamp)
-$(SLICE_VIEWS)/wvac_slice.lef $(SLICE_VIEWS)/wvac_slice_SS.lib &: $(BUILD)/wvac_slice/stamps/views
-	@mkdir -p $(SLICE_VIEWS)
+$(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_PLACED_VIEWS)/wvac_slice_SS.lib &: $(BUILD)/wvac_slice/stamps/views
+	@mkdir -p $(SLICE_PLACED_VIEWS)
 	$(call openroad,wvac_slice,views_SS,flow/lib/views.tcl,CORNER=SS)
 
 .PHONY: wvac_slice-views
-wvac_slice-views: $(SLICE_VIEWS)/wvac_slice.lef $(SLICE_VIEWS)/wvac_slice_SS.lib
+wvac_slice-views: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_PLACED_VIEWS)/wvac_slice_SS.lib
 
 # TOP GLOBAL ROUTE
 $(BUILD)/wvac/stamps/global_route: $(BUILD)/wvac/3_place.odb $(wvac_COMMON) flow/lib/global_route.tcl flow/wvac/route.tcl flow/lib/report.tcl FORCE
@@ -139,6 +147,7 @@ runs/wvac_congestion.png: $(BUILD)/wvac/4_global_route.odb runs/wvac_place.png f
 include ci.mk
 include checks.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
 
 images: runs/wvac_slice_place.png runs/wvac_place.png runs/wvac_congestion.png
 

@@ -50,7 +50,7 @@ ci-early-wvac_slice: ci-flow-wvac_slice
 	$(call ci_step,early-wvac_slice,signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --early $(BUILD)/wvac_slice/3_1_global_place.odb --out $(CI_DIR)/signoff/early-wvac_slice)
 
 ci-early-wvac: | $(LIB_DIR)/.expanded
-	$(call ci_step,early-wvac,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory wvac-synth && signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml -D slice_views=$(BUILD)/wvac_slice/views --early $(BUILD)/wvac/1_synth.v --out $(CI_DIR)/signoff/early-wvac)
+	$(call ci_step,early-wvac,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory wvac-synth && signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml -D slice_views=$(BUILD)/wvac_slice/views_placed --early $(BUILD)/wvac/1_synth.v --out $(CI_DIR)/signoff/early-wvac)
 
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan-wvac_slice: ci-flow-wvac_slice

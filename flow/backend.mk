@@ -21,7 +21,7 @@ define backend_openroad
 endef
 
 # CLOCK TREE
-$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/corners.tcl \
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/clock_gates.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl flow/wvac_slice/cts.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
@@ -58,12 +58,12 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/stamps/gds
 $(SLICE_DIR)/stamps/final_views: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(wvac_slice_COMMON) \
     flow/lib/final_views.tcl FORCE
 	$(backend_stamp)
-$(SLICE_DIR)/views/final.done: $(SLICE_DIR)/stamps/final_views
+SLICE_FINAL_VIEWS := $(addprefix $(SLICE_DIR)/views/wvac_slice,.lef _SS.lib _TT.lib _FF.lib)
+$(SLICE_FINAL_VIEWS) &: $(SLICE_DIR)/stamps/final_views
 	@mkdir -p $(SLICE_DIR)/views
 	$(call backend_openroad,views_final_SS,flow/lib/final_views.tcl,CORNER=SS)
 	$(call backend_openroad,views_final_TT,flow/lib/final_views.tcl,CORNER=TT)
 	$(call backend_openroad,views_final_FF,flow/lib/final_views.tcl,CORNER=FF)
-	touch $@
 
 runs/wvac_slice_route.png: $(SLICE_DIR)/6_final.odb flow/lib/image.py flow/lib/image_def.tcl
 	$(call backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
@@ -73,5 +73,5 @@ runs/wvac_slice_route.png: $(SLICE_DIR)/6_final.odb flow/lib/image.py flow/lib/i
 wvac_slice-cts: $(SLICE_DIR)/4_cts.odb
 wvac_slice-global_route: $(SLICE_DIR)/5_1_global_route.odb
 wvac_slice-route: $(SLICE_DIR)/5_route.odb
-wvac_slice-final-views: $(SLICE_DIR)/views/final.done
+wvac_slice-final-views: $(SLICE_FINAL_VIEWS)
 wvac_slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v wvac_slice-final-views

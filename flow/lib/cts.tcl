@@ -24,6 +24,12 @@ foreach inst [$design getInsts] {
 }
 utl::info FLW 70 "clock pins of [llength $macros] macros taken off the clock"
 
+if {[info exists gate_cluster_size]} {
+  source flow/lib/clock_gates.tcl
+  adopt_region_cells
+  detailed_placement
+}
+
 # CLOCK TREE SYNTHESIS
 repair_clock_inverters
 # The builder finds no layout for its dummy loads when two corners are loaded, so none are used.

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 set corner $::env(CORNER)
-set views_dir $block_dir/views
+set views_dir $block_dir/views_placed
 read_db $block_dir/3_place.odb
 read_timing_libraries $corner
 
