@@ -21,3 +21,19 @@ targets-placed:
 
 targets-selftest:
 	scripts/check_targets.sh --selftest
+
+# SCAN SHIFT ON THE NETLISTS
+.PHONY: scan-shift scan-shift-placed scan-shift-selftest
+SCAN_SLICE_NETLIST ?= $(BUILD)/wvac_slice/6_final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/wvac/6_final.v
+SCAN_CHAINS := --slice-chains $(BUILD)/wvac_slice/reports/scan_chains.txt \
+  --top-chains $(BUILD)/wvac/reports/scan_chains.txt
+
+scan-shift:
+	scripts/scan_shift.sh --slice $(SCAN_SLICE_NETLIST) --top $(SCAN_TOP_NETLIST) $(SCAN_CHAINS)
+
+scan-shift-placed:
+	scripts/scan_shift.sh --slice $(BUILD)/wvac_slice/3_place.v --top $(BUILD)/wvac/3_place.v $(SCAN_CHAINS)
+
+scan-shift-selftest:
+	scripts/scan_shift.sh --selftest --slice $(SCAN_SLICE_NETLIST) $(SCAN_CHAINS)

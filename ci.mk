@@ -35,10 +35,10 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # BENCH AND MUTANTS ON THE RTL
 ci-bench-wvac_slice:
-	$(call ci_step,bench-wvac_slice,signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff/bench-wvac_slice)
+	$(call ci_step,bench-wvac_slice,signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff/bench-wvac_slice)
 
 ci-bench-wvac:
-	$(call ci_step,bench-wvac,signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff/bench-wvac)
+	$(call ci_step,bench-wvac,signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff/bench-wvac)
 
 # SLICE THROUGH GLOBAL PLACEMENT
 ci-flow-wvac_slice: | $(LIB_DIR)/.expanded
