@@ -21,7 +21,7 @@ define backend_openroad
 endef
 
 # CLOCK TREE
-$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/clock_gates.tcl flow/lib/corners.tcl \
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/clock_gates.tcl flow/lib/macro_clocks.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl flow/wvac_slice/cts.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts

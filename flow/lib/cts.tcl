@@ -37,85 +37,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# MACRO LEAF BUFFERS
-# Each macro's clock pins join the input net of the nearest leaf buffer that drives flops of the
-# ungated tree, and a buffer of the same size then drives them alone, so the macro is clocked at
-# the flops' level and the leaf's own load is unchanged. A leaf that drives clock gates would clock
-# the macro about 100 ps ahead of the flops.
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets {*}[tree_nets [$output getNet]]
-      }
-    }
-  }
-  return $nets
-}
-set clock_net [[$design findBTerm clk] getNet]
-set leaf_buffers {}
-foreach net [tree_nets $clock_net] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set sink [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$sink isBlock] && ![string match ICG* [$sink getName]]} {
-      lappend leaf_buffers $driver
-      break
-    }
-  }
-}
-if {$leaf_buffers eq ""} {
-  utl::error FLW 71 "no leaf buffer found on the clock tree"
-}
-set dbu [$design getDbUnitsPerMicron]
-set index 0
-foreach macro $macros {
-  lassign [[$macro findITerm [lindex $macro_clock_pins 0]] getAvgXY] found x y
-  set nearest ""
-  set best 1e30
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $buffer
-    }
-  }
-  foreach input [$nearest getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
-  set loads {}
-  foreach pin $macro_clock_pins {
-    [$macro findITerm $pin] connect $parent
-    lappend loads [get_pins [$macro getName]/$pin]
-  }
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
-  utl::info FLW 72 [format "%s clocked beside leaf %s, %.1f um away" [$macro getName] [$nearest getName] [expr {$best / double($dbu)}]]
-  incr index
-}
-
 # PROPAGATED CLOCK
 # Port budgets follow the tree, so the SDC is read again once it is built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source flow/$block/groups.tcl
+source flow/lib/macro_clocks.tcl
 estimate_parasitics -placement
 report_corner_slack $block_dir/reports/cts_before_repair.txt $corners
 adopt_region_cells

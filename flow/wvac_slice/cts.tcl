@@ -11,8 +11,14 @@ set sink_cluster_diameter 50
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set gate_cluster_size 32
 
-# The bank macros' clock pins are kept off the tree builder and get a leaf buffer of their own.
+# The bank macros' clock pins are kept off the tree builder and get a BUFx12 of their own, fed
+# from the tree net that clocks them 40 ps ahead of the registers' mean at SS. A BUFx4 driving both
+# 25 fF pins gave 197 ps of slew; the BUFx12 and its wire add about 60 ps to the net it hangs on.
 set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_lead 40
+set macro_clock_reach 45
+set macro_buffer_delay 60
 
 # TIMING REPAIR
 # Hold is repaired with 10 ps to spare, because hold inside the slice reads 4 to 6 ps worse in flat
