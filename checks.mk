@@ -37,3 +37,18 @@ scan-shift-placed:
 
 scan-shift-selftest:
 	scripts/scan_shift.sh --selftest --slice $(SCAN_SLICE_NETLIST) $(SCAN_CHAINS)
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, one sta session for each mode and corner, with the top's
+# SDC. FLAT_TOP and FLAT_SLICE are sign-off output folders or the flow's block folders.
+FLAT_TOP ?= $(SIGNOFF_OUT)/wvac
+FLAT_SLICE ?= $(SIGNOFF_OUT)/wvac_slice
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_OPTIONS ?=
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(LIB_DIR)/.expanded
+	LIB_DIR=$(LIB_DIR) scripts/flat_timing.sh --out $(FLAT_OUT) $(FLAT_OPTIONS) $(FLAT_TOP) $(FLAT_SLICE)
+
+flat-timing-selftest: $(LIB_DIR)/.expanded
+	LIB_DIR=$(LIB_DIR) scripts/flat_timing.sh --selftest --out $(FLAT_OUT) $(FLAT_OPTIONS) $(FLAT_TOP) $(FLAT_SLICE)
