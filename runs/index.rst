@@ -20,6 +20,9 @@ first global route             top    global route   --        --        --     
 latest placement               slice  placement      +11.5     0         --         --        --   8,432       slice_place_headroom.rst
 clock tree and repair          slice  clock tree     -17.2     -173      +5.7 FF    --        --   --          slice_route.rst
 global route and repair        slice  global route   -32.6     -259      -4.6 FF    0         --   --          slice_route.rst
+gate clones, leaf macro feed   slice  clock tree     -42.0     -780      +1.2 FF    --        --   --          slice_clock_tree.rst
+gate clones, macro feed        slice  clock tree     -33.7     -929      +7.2 FF    --        --   --          slice_clock_tree.rst
+gate clones, macro feed        slice  global route   -12.9     -56       +2.7 FF    0         --   --          slice_clock_tree.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair. The slice's detailed route was stopped in its third iteration (3,553

@@ -56,6 +56,19 @@ foreach net {VDD VSS} {
   }
 }
 
+# NAMES
+# The scan stitcher named its port buffers and their nets after the port bit (scan_in[0]_scan_buffer).
+# A bracket inside a name is not read back from the SPEF, so those brackets become underscores.
+set renamed 0
+foreach object [concat [$design getInsts] [$design getNets]] {
+  set name [$object getName]
+  if {[regexp {^[^\\]*\[[0-9]+\].} $name]} {
+    $object rename [string map {[ _ ] _} $name]
+    incr renamed
+  }
+}
+utl::info FLW 93 "$renamed instances and nets renamed"
+
 # FINAL DATABASE
 # Database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $block_dir/6_final.odb
