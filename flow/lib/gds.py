@@ -46,6 +46,15 @@ top_index = layout.cell(block).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
         cell.clear()
+# Hardened blocks bring their own layout, with copies of the cells inside them. Those copies are
+# cleared again, so that every cell's layout is read once, from the kit.
+macro_gds = os.environ.get("MACRO_GDS", "").split()
+for path in macro_gds:
+    layout.read(path)
+if macro_gds:
+    for cell in layout.each_cell():
+        if re.search(r"_ASAP7_75t_(R|L|SL)$", cell.name):
+            cell.clear()
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 

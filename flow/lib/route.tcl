@@ -7,9 +7,19 @@ set design [ord::get_db_block]
 # M4 tracks, and the router then found no path out of some of them (DRT-0255). The M4 tracks are
 # moved by half a pitch, so that one runs through every macro pin. No standard cell has a pin on
 # M4, and the macros' supply vias are already in place.
-set layer [[ord::get_db_tech] findLayer M4]
-odb::dbTrackGrid_destroy [$design findTrackGrid $layer]
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
+# A block without bank macros, such as the top, whose M4 pins are its ports on the platform's
+# tracks, keeps them.
+set bank_macros 0
+foreach inst [$design getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    incr bank_macros
+  }
+}
+if {$bank_macros > 0} {
+  set layer [[ord::get_db_tech] findLayer M4]
+  odb::dbTrackGrid_destroy [$design findTrackGrid $layer]
+  make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
+}
 
 # DETAILED ROUTE
 set drc_report $block_dir/reports/route_drc.rpt
