@@ -47,10 +47,10 @@ foreach {name x y} $slice_places {
 
 # INPUT STATION REGION
 # The input station is fenced into the west region under its pins. Its members are the registers
-# and clock gates found by name (with the issue register at the spine's west end and the station's
-# output registers, which take the top's names) and the logic of their input cones, traced back to
-# the registers and ports that start them. Without the fence, frag_ready and the capture valid bit
-# were drawn towards the flush engine on the east.
+# and clock gates found by name (with the station's output registers, which take the top's names)
+# and the logic of their input cones, traced back to the registers and ports that start them.
+# Without the fence, frag_ready and the capture valid bit were drawn towards the flush engine on
+# the east.
 set station_pattern {^(u_input_station\.|frag_ready|issue_|bubble_|cleared|core_reset_status|drain_wait_event|parity)}
 set station_cells {}
 foreach inst [$design getInsts] {
@@ -88,9 +88,129 @@ foreach inst $station_cells {
 }
 utl::info FLW 22 "[llength $station_cells] cells fenced into the input station region"
 
+# CHANNELS
+# The clearances between the slices and the die edge, and the gap between the pairs, are channels
+# only. Cells placed there, mostly repair buffers of nets that cross a slice, could be reached only
+# through the slices' corners, where global routing overflowed. Rows outside the spine's height
+# therefore stop at the end regions, and the channels get no rows.
+set spine_top [expr {$spine_bottom + $spine_height}]
+set east_start [expr {$west_width + 2 * $slice_width + $pair_gap}]
+set cut_rows 0
+foreach row [$design getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= round($spine_bottom * $dbu) && [$row_box yMax] <= round($spine_top * $dbu)} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_end [$row_box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {(round($west_width * $dbu) - $row_x) / $site_width}]
+  odb::dbRow_create $design ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $spacing
+  set east_x [expr {round($east_start * $dbu)}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  odb::dbRow_create $design ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+  incr cut_rows
+}
+utl::info FLW 26 "$cut_rows rows outside the spine stop at the end regions"
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
+
+# ISSUE REGISTER
+# The issue register, which feeds the west spine station, is placed by hand at the spine's west
+# end, level with the spine. Fenced with the rest of the station it spread over the whole height of
+# the west region, and its 1,207 wires all turned east in the spine's mouth, where global routing
+# overflowed. A region of its own inside the station's stopped global placement (GPL-0307), which
+# takes each region as its bounding box. Here the vector turns east before the mouth, and the
+# capture and count registers reach it on the vertical layers inside the west region.
+# Its rows follow the fragment pins from south to north: lanes 15 to 8, the pixels, lane enables
+# and tile end, then lanes 7 to 0. Every other row is left to the logic beside it.
+set issue_width [snap 24.0 0.432]
+set issue_x [expr {$west_width - $issue_width}]
+set issue_rank {}
+foreach inst $station_cells {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^issue_vector\[(\d+)\]} $name -> bit]} {
+    set lane [expr {$bit / 75}]
+    set group [expr {$lane >= 8 ? 15 - $lane : 25 - $lane}]
+    set order [expr {$bit % 75}]
+  } elseif {[regexp {^issue_pixel\[(\d+)\]} $name -> bit]} {
+    set group 8
+    set order [expr {200 - $bit}]
+  } elseif {[regexp {^issue_lane_en\[(\d+)\]} $name -> bit]} {
+    set group 8
+    set order [expr {20 - $bit}]
+  } elseif {[regexp {^issue_tile_end} $name]} {
+    set group 8
+    set order 0
+  } else {
+    continue
+  }
+  lappend issue_rank [list $group $order $inst]
+}
+# The vector's cycle count comes from the station's own register, so 1,201 of its bits are found here.
+if {[llength $issue_rank] != 1201} {
+  utl::error FLW 24 "found [llength $issue_rank] issue registers, expected 1,201"
+}
+# Slots on every other row, clear of the taps, in the row's own orientation
+set issue_y_max [expr {$spine_bottom + $spine_height}]
+set taps [dict create]
+foreach inst [$design getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict lappend taps [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
+set slot_pitch [expr {28 * 0.054}]
+set slots {}
+foreach row [$design getRows] {
+  set row_box [$row getBBox]
+  set y [expr {double([$row_box yMin]) / $dbu}]
+  if {$y < $spine_bottom - 1e-6 || $y + 0.27 > $issue_y_max + 1e-6} {
+    continue
+  }
+  if {round(($y - $spine_bottom) / 0.27) % 2} {
+    continue
+  }
+  set row_taps [expr {[dict exists $taps [$row_box yMin]] ? [dict get $taps [$row_box yMin]] : {}}]
+  for {set column 0} {$column < int($issue_width / $slot_pitch)} {incr column} {
+    set x0 [expr {round(($issue_x + $column * $slot_pitch) * $dbu)}]
+    set x1 [expr {$x0 + round(1.35 * $dbu)}]
+    set clear [expr {$x0 >= [$row_box xMin] && $x1 <= [$row_box xMax]}]
+    foreach tap $row_taps {
+      if {[$tap xMin] < $x1 && [$tap xMax] > $x0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend slots [list [$row_box yMin] $x0 [$row getOrient]]
+    }
+  }
+}
+set slots [lsort -integer -index 0 [lsort -integer -index 1 $slots]]
+if {[llength $slots] < [llength $issue_rank]} {
+  utl::error FLW 25 "[llength $slots] slots for [llength $issue_rank] issue registers"
+}
+set index 0
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $issue_rank]] {
+  lassign [lindex $slots $index] y x orient
+  set inst [lindex $item 2]
+  $inst setLocation $x $y
+  $inst setOrient $orient
+  $inst setPlacementStatus FIRM
+  incr index
+}
+lassign [lindex $slots [expr {$index - 1}]] last_y
+utl::info FLW 23 [format "%d issue registers placed at x %.2f to %.2f um, y %.2f to %.2f um" \
+  $index $issue_x $west_width $spine_bottom [expr {double($last_y) / $dbu + 0.27}]]
 
 # PINS
 proc bus_pins {name first last} {
@@ -151,3 +271,4 @@ set placed [expr {[llength $west_pins] + [llength $east_pins]}]
 if {$placed != [llength [$design getBTerms]]} {
   utl::error FLW 21 "pin lists hold $placed pins, the top has [llength [$design getBTerms]]"
 }
+

@@ -9,3 +9,19 @@ set detailed_placement_args {-max_displacement {120 120}}
 set setup_margin 0
 set headroom_endpoints {}
 set headroom 0
+
+# SCAN ENABLE
+# The timing repair inside global placement stopped while rebuffering the scan enable, which
+# reaches every scan flop and clock gate (RSZ-2008, wire step options empty). Its net is kept from
+# buffering and repair until the cells are placed, and the place stage's electrical repair then
+# buffers it.
+set scan_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set cells_placed 0
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    set cells_placed 1
+    break
+  }
+}
+$scan_net setDoNotTouch [expr {!$cells_placed}]

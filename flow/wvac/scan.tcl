@@ -1,6 +1,6 @@
 # SCAN CHAINS
-# Chain k of 0 to 15 is a top segment followed by chain k%4 of slice k/4, and chain 16 holds the
-# pclk domain, so no chain crosses clocks. A segment starts at the flop nearest its scan_in port
+# Chain k of 0 to 15 is a top segment followed by chain k%4 of slice k/4 and one top flop beside
+# scan_out[k], and chain 16 holds the pclk domain, so no chain crosses clocks. A segment starts at the flop nearest its scan_in port
 # and ends at the flop nearest its slice's scan_in pin; no segment ends on a synchronizer's first
 # stage.
 set sync_first_stage {*stage1*}
@@ -18,11 +18,16 @@ foreach flop [scan_flops] {
   }
 }
 
+# Each of these chains ends on a top flop beside its scan_out port, so that the port is driven from
+# a register near it and not from a slice across the die, which missed the port's functional
+# output budget by 251 ps at global route.
 set ends {}
+set tails {}
 for {set k 0} {$k < 16} {incr k} {
   set slice [$design findInst "u_slice[expr {$k / 4}]"]
   set first [take_nearest core_flops [port_center "scan_in\[$k\]"]]
   set last [take_nearest core_flops [pin_center $slice "scan_in\[[expr {$k % 4}]\]"] $sync_first_stage]
+  lappend tails [take_nearest core_flops [port_center "scan_out\[$k\]"] $sync_first_stage]
   lappend ends $first $last
 }
 
@@ -35,8 +40,10 @@ foreach middle [split_evenly [scan_flops_by_location $core_flops 10.8] 16] {
   set last_net [stitch_segment [chain_source "scan_in\[$k\]"] $flops]
   connect_input [$slice findITerm "scan_in\[[expr {$k % 4}]\]"] $last_net
   set slice_out [net_of_pin $slice "scan_out\[[expr {$k % 4}]\]"]
-  connect_output_port "scan_out\[$k\]" $slice_out [pin_center $slice "scan_out\[[expr {$k % 4}]\]"]
-  lappend report $k $flops
+  set tail [lindex $tails $k]
+  set tail_net [stitch_segment $slice_out [list $tail]]
+  connect_output_port "scan_out\[$k\]" $tail_net [$tail getLocation]
+  lappend report $k [concat $flops [list $tail]]
   incr k
 }
 
