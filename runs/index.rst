@@ -23,6 +23,7 @@ global route and repair        slice  global route   -32.6     -259      -4.6 FF
 gate clones, leaf macro feed   slice  clock tree     -42.0     -780      +1.2 FF    --        --   --          slice_clock_tree.rst
 gate clones, macro feed        slice  clock tree     -33.7     -929      +7.2 FF    --        --   --          slice_clock_tree.rst
 gate clones, macro feed        slice  global route   -12.9     -56       +2.7 FF    0         --   --          slice_clock_tree.rst
+first routed slice             slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair. The slice's detailed route was stopped in its third iteration (3,553
@@ -30,3 +31,6 @@ violations after the second); no routed database was kept.
 
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.
+
+runs/signoff.csv holds the main figures of each level's latest full sign-off run. It is written by
+``signoff run --record`` and compared by the sign-off's record check; it is not edited by hand.
