@@ -57,10 +57,11 @@ $(TOP_DIR)/stamps/route_global: $(TOP_DIR)/4_cts.odb $(wvac_COMMON) $(TOP_SLICE_
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/stamps/route_global
 	$(call top_backend_openroad,5_1_global_route,flow/lib/global_route_repair.tcl)
 
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib/route.tcl flow/wvac/route.tcl FORCE
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib/route.tcl flow/wvac/route.tcl \
+    flow/wvac/detailed_route.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
-	$(call top_backend_openroad,5_route,flow/lib/route.tcl)
+	$(call top_backend_openroad,5_route,flow/wvac/detailed_route.tcl)
 
 # FILL, FINAL DATABASE AND GDS
 # The GDS takes the slice's layout from the routed slice, so it waits for that run.

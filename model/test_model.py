@@ -228,7 +228,9 @@ def bad_inputs_are_rejected():
 def case_files_are_current():
     cases = os.path.join(ROOT, "tests", "cases")
     generated = make_cases.all_case_files()
-    expect(sorted(os.listdir(cases)), sorted(generated), "case folders")
+    # Other checks keep their own inputs beside these, so only folders with vectors are the model's.
+    model_folders = [name for name in os.listdir(cases) if os.path.exists(os.path.join(cases, name, "vectors.hex"))]
+    expect(sorted(model_folders), sorted(generated), "case folders")
     for name, files in generated.items():
         expect(sorted(os.listdir(os.path.join(cases, name))), sorted(files), f"files of {name}")
         for file_name, text in files.items():

@@ -20,3 +20,14 @@ proc repair_timing {args} {
   }
   flow_repair_timing {*}$args
 }
+
+# ROUTE LIMIT
+# On the routed slice's views the first global route was still removing overflow after 18 rounds of
+# one to two minutes each, so here it stops after 12 and leaves what is left to the detailed router.
+rename global_route flow_global_route
+proc global_route {args} {
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    lappend args -congestion_iterations 12 -allow_congestion
+  }
+  flow_global_route {*}$args
+}
