@@ -24,10 +24,16 @@ gate clones, leaf macro feed   slice  clock tree     -42.0     -780      +1.2 FF
 gate clones, macro feed        slice  clock tree     -33.7     -929      +7.2 FF    --        --   --          slice_clock_tree.rst
 gate clones, macro feed        slice  global route   -12.9     -56       +2.7 FF    0         --   --          slice_clock_tree.rst
 first routed slice             slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
+placed-view back end           top    global route   -514.5    --        -44.5 FF   0         --   --          top_clock_route.rst
+routed-view placement          top    placement      -15.7     -48.7     --         --        --   --          top_final_views.rst
+routed-view clock tree         top    clock tree     -183.8    -3,827    -26.7 FF   --        --   --          top_final_views.rst
+routed-view global route       top    global route   -437.4    -28,001   -91.9 FF   16,502    --   --          top_final_views.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
-Hold is the worst at FF after repair. The slice's detailed route was stopped in its third iteration (3,553
-violations after the second); no routed database was kept.
+Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in
+both. In the slice's first pass the detailed route was stopped in its third iteration (3,553 violations after
+the second) and no routed database was kept; the second pass routed with no marker left. The sign-off row's
+figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area.
 
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.

@@ -1,0 +1,68 @@
+Top on the routed slice's views
+===============================
+
+Once the slice was routed (runs/slice_signoff.rst), the top was built again from its floorplan on
+the routed slice's abstract and timing views (``make wvac-place``, then ``make wvac-gds``), with
+two changes from the placed-view pass (runs/top_clock_route.rst): each of chains 0 to 15 ends on a
+top flop beside its ``scan_out`` port, and ``rst_n`` gets the shift budget in the flow SDC.
+
+Placement and clock tree
+------------------------
+
+Placement at 8 threads gave 36,325 cells (79.8% RVT, 19.7% LVT, 0.5% SLVT) and, at SS, -15.7 ps on
+the clk group (the BUBBLES path), +23.1 ps on the fragment inputs and +6.4 ps on the count stage.
+
+The routed slice's clock pin is buffered inside and its view gives 339.5 ps of insertion at SS, so
+the hand-built feed now sets the slices' pins ahead of the top's registers::
+
+    corner  top_mean_ps slice_pin_ps      lead_ps    target_ps
+    SS            582.0        259.3        322.7        339.5
+    FF            347.4        162.9        184.5        339.5
+
+The lead reaches 323 of the 340 ps at SS. The stage takes the slow corner's target for both
+corners, so at FF the slices' registers are clocked about 150 ps after the top's; the slice's own
+insertion at FF (about 190 ps) would be the right target there. After repair (7,961 hold buffers,
+32,681 cells before fill) the tree step read:
+
+================================ ============ ============
+after the tree, after repair     SS           FF
+================================ ============ ============
+clk setup WNS / TNS (ps)         -183.8 /     +153.0
+                                 -3,827
+fragment inputs setup (ps)       -6.4         +96.7
+fragment inputs hold (ps)        +10.1        -26.7
+register arrivals, mean / skew   582 / 142    347 / 105
+(ps)
+================================ ============ ============
+
+Global route
+------------
+
+The router was still removing overflow after 18 rounds of one to two minutes and was stopped; the
+top's stage now stops after 12 rounds. It then left 16,502 tracks of overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1187146        440917           37.14%            10 /  0 / 7162
+    M3             1485177        417340           28.10%             1 / 12 / 3824
+    M4             1120634        448999           40.07%             9 /  0 / 3319
+    M6              776291        238919           30.78%             5 /  0 / 1394
+    M7              778964         14670            1.88%             0 /  8 / 271
+    Total          6429181       1823740           28.37%            26 / 28 / 16502
+
+against none on the placed slice's views. Of the 5,870 congested routing cells, 3,454 have no
+capacity at all. All of the overflow lies west of x = 100 um, and 62% of it between y = 100 and
+150 um: the west region, the spine's west mouth and the west slices' corners. The routed slice's
+abstract blocks M1 to M6 over the whole slice, so no horizontal layer that the top may use
+(M2, M4, M6) crosses a slice, and every net between the west region and the rest of the die must
+turn into the 45 um spine there. Demand rose by 7.5% and the resource fell by 2% from the placed
+views. On this congestion the timing before repair read -437.4 ps at SS and -91.9 ps of hold at
+FF, and repair of slew and capacitance started on 47,253 nets. The stage was stopped there, so
+no global-route database was kept.
+
+Open
+----
+
+- The west mouth needs more room: a wider spine at its west end, or a west region that feeds the
+  spine over a longer edge. The floorplan is the next step, judged at global route.
+- The FF target of the slices' clock lead should come from the fast view.
+- Detailed routing, fill, the top's GDS, its IR drop and its full sign-off run were not reached.
