@@ -51,18 +51,22 @@ top's stage now stops after 12 rounds. It then left 16,502 tracks of overflow::
 
 against none on the placed slice's views. Of the 5,870 congested routing cells, 3,454 have no
 capacity at all. All of the overflow lies west of x = 100 um, and 62% of it between y = 100 and
-150 um: the west region, the spine's west mouth and the west slices' corners. The routed slice's
-abstract blocks M1 to M6 over the whole slice, so no horizontal layer that the top may use
-(M2, M4, M6) crosses a slice, and every net between the west region and the rest of the die must
-turn into the 45 um spine there. Demand rose by 7.5% and the resource fell by 2% from the placed
-views. On this congestion the timing before repair read -437.4 ps at SS and -91.9 ps of hold at
+150 um: the west region, the spine's west mouth and the west slices' corners. Demand rose by 7.5%
+and the resource fell by 2% from the placed-view run. The cause of the difference is not yet
+established: both views' abstracts block M1 to M6 over the whole slice (the same rectangles within
+1 um), so no horizontal layer that the top may use (M2, M4, M6) crosses a slice in either run. The
+placement itself differs, since it was timed on the routed slice's Liberty, and so do the clock
+feed's buffers. The spine leaves little margin in any case: at the plan's 33 usable horizontal
+tracks per um, 45 um give about 1,485 tracks, and the 0.2 derating leaves about 1,190 for the
+1,500 wires the plan counts across each cut. On this congestion the timing before repair read -437.4 ps at SS and -91.9 ps of hold at
 FF, and repair of slew and capacitance started on 47,253 nets. The stage was stopped there, so
 no global-route database was kept.
 
 Open
 ----
 
-- The west mouth needs more room: a wider spine at its west end, or a west region that feeds the
-  spine over a longer edge. The floorplan is the next step, judged at global route.
+- The west mouth needs more room, or the congestion map of this run needs reading against the
+  placed-view run's to find what moved: a taller spine at its west end, or a west region that
+  feeds the spine over a longer edge, judged at global route.
 - The FF target of the slices' clock lead should come from the fast view.
 - Detailed routing, fill, the top's GDS, its IR drop and its full sign-off run were not reached.

@@ -74,10 +74,10 @@ Open:
 - The slice's static IR drop is 0.07 and 0.23 points over its 1% share, beside a bank macro; the grid there was not
   analysed yet.
 - The top has no routed layout. On the routed slice's views its global route leaves 16,502 tracks of overflow in
-  the west region and at the spine's west mouth, because the slices' abstracts leave no horizontal layer across
-  them; the floorplan needs a wider mouth. Detailed routing, fill, the top's GDS, its IR drop and its full
-  `signoff run` were not reached, so flat timing across both levels (`make flat-timing`) has not run on final
-  data either.
+  the west region and at the spine's west mouth, against none on the placed slice's views; the cause of the
+  difference is not yet established, and the spine leaves little margin (runs/top_final_views.rst). Detailed
+  routing, fill, the top's GDS, its IR drop and its full `signoff run` were not reached, so flat timing across
+  both levels (`make flat-timing`) has not run on final data either.
 - The top's clock feed sets the slices' lead at FF from the slow corner's insertion delay, so the slices are
   clocked about 150 ps late against the top's registers at FF.
 - Both levels are near twice the specification's size estimates (see the plan's sizing section). The locked cell
