@@ -40,6 +40,15 @@ $(SLICE_DIR)/stamps/route: $(SLICE_DIR)/5_1_global_route.odb $(wvac_slice_COMMON
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 	$(call backend_openroad,5_route,flow/lib/route.tcl)
 
+# ECO
+# Repair on the routed slice's extracted parasitics, then an incremental detailed route. Its first run
+# failed in the route, so the final stage still takes the routed database.
+$(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb $(wvac_slice_COMMON) flow/lib/eco.tcl flow/lib/corners.tcl \
+    flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl FORCE
+	$(backend_stamp)
+$(SLICE_DIR)/5_2_eco.odb: $(SLICE_DIR)/stamps/eco
+	$(call backend_openroad,5_2_eco,flow/lib/eco.tcl)
+
 # FILL, FINAL DATABASE AND GDS
 $(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_route.odb $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl FORCE
 	$(backend_stamp)
@@ -69,9 +78,10 @@ runs/wvac_slice_route.png: $(SLICE_DIR)/6_final.odb flow/lib/image.py flow/lib/i
 	$(call backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
 	$(SLICE_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(SLICE_DIR)/logs/image_route.log 2>&1
 
-.PHONY: wvac_slice-cts wvac_slice-global_route wvac_slice-route wvac_slice-final wvac_slice-final-views
+.PHONY: wvac_slice-cts wvac_slice-global_route wvac_slice-route wvac_slice-eco wvac_slice-final wvac_slice-final-views
 wvac_slice-cts: $(SLICE_DIR)/4_cts.odb
 wvac_slice-global_route: $(SLICE_DIR)/5_1_global_route.odb
 wvac_slice-route: $(SLICE_DIR)/5_route.odb
+wvac_slice-eco: $(SLICE_DIR)/5_2_eco.odb
 wvac_slice-final-views: $(SLICE_FINAL_VIEWS)
 wvac_slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v wvac_slice-final-views

@@ -86,3 +86,20 @@ cell area (um2)                --                 7,251
 
 Timing that touches the bank macros rests on their typical-only view and is an estimate, and so
 are the IR drop and the power, which take 2 mW for each macro.
+
+ECO stage, first run
+--------------------
+
+An ECO stage on the routed database was written to mend the small misses (``make wvac_slice-eco``,
+``flow/lib/eco.tcl``): it extracts the routed slice, repairs slew, setup (with the merge and bank
+loop headroom) and hold on those parasitics, legalizes with every unchanged cell locked, takes the
+wires off each net whose pins changed or moved, and routes again. The repair did what was asked::
+
+    final |  0 | 108 |  0 |  0 |  4 | +0.0% |  0.285 |  0.0 |  0.0 |  0 | g_bank\[0\].u_bank.request_word\[19\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 245 hold buffers.
+    [INFO FLW-0122] 583 nets lost their wires to the ECO
+
+with 31 slew buffers and a total displacement of 347 um. The detailed route that followed found
+912,630 violations at 30% of its first iteration, against 17,308 at the end of the full route's
+first iteration, and was stopped; its cause was not found in this pass. The final stage therefore
+still takes the routed database, and the sign-off figures above stand.
