@@ -44,11 +44,11 @@ full run of the top was made.
 | top setup at SS after the clock tree, 889 ps | no miss | -183.8 ps (clk group), fragment inputs -6.4 ps | runs/top_final_views.rst |
 | top global-route overflow | none | 16,502 tracks west of x = 100 um, on the routed slice's views | runs/top_final_views.rst |
 | top GDS and full sign-off | both modes, every check | not reached | runs/top_final_views.rst |
-| slice utilization | 48% | 48.8% placed, 53.3% after repair at global route | `make targets` |
-| slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `make targets` |
-| top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `make targets` |
-| channels | at most 10 um | widest 8.2 um (placed) | `make targets` |
-| SLVT share | at most 32% of cells | slice 0.0%, top 1.0% (placed) | `make targets` |
+| slice utilization | 48% | 48.8% placed, 53.3% in the final layout (core as planned for 48%) | `scripts/check_targets.sh` on the final slice |
+| slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
+| top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
+| channels | at most 10 um | widest 8.2 um (placed) | `scripts/check_targets.sh` |
+| SLVT share | at most 32% of cells | slice 0.9% of all cells, 1.3% without fill (final); top 0.5% (placed) | `scripts/check_targets.sh` |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4 on the final netlist; top 17 of 17 on the placed netlist | `make scan-shift` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
