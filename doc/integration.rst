@@ -64,13 +64,16 @@ Scan
 ====
 
 The block has 17 scan chains. Chain k, for k from 0 to 15, is a segment of top flip-flops followed by chain
-k % 4 of slice k / 4 (integer division), so chains 0 to 3 pass through ``u_slice0``, chains 4 to 7 through
-``u_slice1``, and so on. Chain 16 holds the ``pclk`` domain, so no chain crosses clocks.
+k % 4 of slice k / 4 (integer division) and one top flip-flop beside the ``scan_out`` port, so chains 0 to 3
+pass through ``u_slice0``, chains 4 to 7 through ``u_slice1``, and so on. The last flip-flop keeps the port
+within its functional output budget, which a slice across the die could not meet. Chain 16 holds the ``pclk``
+domain, so no chain crosses clocks. Every chain inverts at each flip-flop (the scan flops have only QN), so a
+chain's polarity follows from its length; the stitcher's chain report gives both.
 
 ==========  ==============================================  ===========  =========================
 Chain       Content                                         Shift clock  Planned length
 ==========  ==============================================  ===========  =========================
-0 to 15     top segment, then chain k % 4 of slice k / 4    ``clk``      about 2,400 flip-flops
+0 to 15     top segment, slice chain k % 4, one port flop   ``clk``      about 2,450 flip-flops
 16          APB registers and ``pclk`` synchronizers        ``pclk``     a few tens of flip-flops
 ==========  ==============================================  ===========  =========================
 

@@ -7,7 +7,7 @@ set sink_cluster_diameter 50
 
 # Clock gates are split into clones of ICGx4 that each drive at most 32 registers. Of the sizes
 # tried on the placed slice (16 on ICGx2, 24 and 32 on ICGx4), this one gave the narrowest spread
-# of register arrivals at SS: 95% within 320 to 360 ps.
+# of register arrivals at SS: 94% within 320 to 360 ps.
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set gate_cluster_size 32
 
