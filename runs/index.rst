@@ -28,6 +28,7 @@ placed-view back end           top    global route   -514.5    --        -44.5 F
 routed-view placement          top    placement      -15.7     -48.7     --         --        --   --          top_final_views.rst
 routed-view clock tree         top    clock tree     -183.8    -3,827    -26.7 FF   --        --   --          top_final_views.rst
 routed-view global route       top    global route   -437.4    -28,001   -91.9 FF   16,502    --   --          top_final_views.rst
+routed-view congestion probe   top    global route   --        --        --         14,759    --   --          top_final_views.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

@@ -62,6 +62,19 @@ tracks per um, 45 um give about 1,485 tracks, and the 0.2 derating leaves about 
 FF, and repair of slew and capacitance started on 47,253 nets. The stage was stopped there, so
 no global-route database was kept.
 
+The congestion probe (``make wvac-global_route``) on the same placement, before the tree, left
+14,759 tracks after 12 rounds, against 28 after ten rounds on the placed-view placement::
+
+    M2             1188002        431991           36.36%            10 /  1 / 6756
+    M4             1120634        440590           39.32%            10 /  0 / 2955
+    M7              778964         12879            1.65%             0 /  8 / 231
+    Total          6430037       1775614           27.61%            27 / 30 / 14759
+
+So the difference arises at or before placement, not in the clock tree or its repair. The routing
+resource at the same derating is also about 2% lower than in the placed-view run on every layer,
+M7 included, which no slice blocks; the floorplans' settings are the same, so the views' pins and
+supply pins, and the top grid's vias onto them, are the next thing to compare.
+
 Open
 ----
 
