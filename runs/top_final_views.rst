@@ -72,8 +72,9 @@ The congestion probe (``make wvac-global_route``) on the same placement, before 
 
 So the difference arises at or before placement, not in the clock tree or its repair. The routing
 resource at the same derating is also about 2% lower than in the placed-view run on every layer,
-M7 included, which no slice blocks; the floorplans' settings are the same, so the views' pins and
-supply pins, and the top grid's vias onto them, are the next thing to compare.
+M7 included, which no slice blocks. The two abstracts differ only in their obstruction rectangles
+(the routed one reaches 1 um further south), so the timing views, through timing-driven placement,
+and the derating actually applied in each run are the next things to compare.
 
 Open
 ----
