@@ -14,9 +14,25 @@ module wvac_counters (
   output wire [31:0] snapshot
 );
 
+  // EVENT REGISTERS
+  // The events come from the input station at the west end of the spine, so they are registered
+  // here before they enable a counter or enter its adder.
+  reg [3:0] event_q;
+  reg [3:0] bubble_amount_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      event_q <= 4'd0;
+      bubble_amount_q <= 4'd0;
+    end else begin
+      event_q <= {drain_wait_event, tile_event, bubble_event, vector_event};
+      bubble_amount_q <= bubble_amount;
+    end
+  end
+
   // COUNTERS
   // Each counter is clocked only on its own event, and through its reset.
-  wire [3:0] count_enable = {drain_wait_event, tile_event, bubble_event, vector_event} | {4{~rst_n}};
+  wire [3:0] count_enable = event_q | {4{~rst_n}};
   wire [3:0] count_clk;
 
   reg [31:0] vectors;
@@ -47,7 +63,7 @@ module wvac_counters (
     if (!rst_n)
       bubbles <= 32'd0;
     else
-      bubbles <= bubbles + {28'd0, bubble_amount};
+      bubbles <= bubbles + {28'd0, bubble_amount_q};
   end
 
   always @(posedge count_clk[2]) begin

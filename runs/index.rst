@@ -29,6 +29,8 @@ routed-view placement          top    placement      -15.7     -48.7     --     
 routed-view clock tree         top    clock tree     -183.8    -3,827    -26.7 FF   --        --   --          top_final_views.rst
 routed-view global route       top    global route   -437.4    -28,001   -91.9 FF   16,502    --   --          top_final_views.rst
 routed-view congestion probe   top    global route   --        --        --         14,759    --   --          top_final_views.rst
+fenced port buffers            top    placement      +4.1      0         --         --        --   --          top_port_buffers.rst
+fenced port buffers, probe     top    global route   -207.0    -3,791    --         0         --   --          top_port_buffers.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

@@ -40,9 +40,13 @@ proc slice_insertion {file} {
   }
   return [expr {($delay(min) + $delay(max)) / 2.0}]
 }
-set slice_lib [lindex [split $::env(MACRO_LIBS_SS)] 0]
-set insertion [slice_insertion $slice_lib]
-utl::info FLW 103 [format "slice insertion delay %.1f ps at SS from %s" $insertion $slice_lib]
+# The feed is set at SS, and the fast view's insertion is the target that the FF report is read against.
+foreach corner $corners {
+  set slice_lib [lindex [split $::env(MACRO_LIBS_$corner)] 0]
+  dict set corner_insertion $corner [slice_insertion $slice_lib]
+  utl::info FLW 103 [format "slice insertion delay %.1f ps at %s from %s" [dict get $corner_insertion $corner] $corner $slice_lib]
+}
+set insertion [dict get $corner_insertion SS]
 
 # SLICE CLOCK PINS
 # The tree builder would put the slice pins on a macro tree of its own, balanced to the Liberty's
@@ -236,13 +240,13 @@ if {abs($error) > 15.0} {
 
 # Slice pin arrivals against the top's mean arrival at each corner
 proc report_slice_clocks {file} {
-  global corners slice_pins insertion
+  global corners slice_pins corner_insertion
   set out [open $file w]
   puts $out [format "%-6s %12s %12s %12s %12s" corner top_mean_ps slice_pin_ps lead_ps target_ps]
   foreach corner $corners {
     set top [mean_clock_arrival clk $corner]
     set feed [pin_arrival $slice_pins $corner]
-    puts $out [format "%-6s %12.1f %12.1f %12.1f %12.1f" $corner $top $feed [expr {$top - $feed}] $insertion]
+    puts $out [format "%-6s %12.1f %12.1f %12.1f %12.1f" $corner $top $feed [expr {$top - $feed}] [dict get $corner_insertion $corner]]
   }
   puts $out ""
   foreach pin $slice_pins {

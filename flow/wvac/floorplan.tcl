@@ -45,6 +45,25 @@ foreach {name x y} $slice_places {
     -orientation [dict get $macro_orientations $name] -exact
 }
 
+# FRAGMENT PORT BUFFERS
+# The fragment ports are buffered here, before the station's fence is drawn, so that their buffers
+# join it. Buffered later with the other ports, they were free cells, and global placement pushed
+# about 500 of them out of the crowded west region into the spine's mouth, where each of their
+# nets crossed the mouth twice. Other ports are held back and buffered in global placement as
+# before (the scan enable must stay unbuffered until then).
+set held_nets {}
+foreach bterm [$design getBTerms] {
+  set net [$bterm getNet]
+  if {![string match frag_* [$bterm getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 # INPUT STATION REGION
 # The input station is fenced into the west region under its pins. Its members are the registers
 # and clock gates found by name (with the station's output registers, which take the top's names)
@@ -77,6 +96,14 @@ foreach cell [get_fanin -to $station_inputs -flat -only_cells] {
     continue
   }
   lappend station_cells $inst
+}
+foreach bterm [$design getBTerms] {
+  if {![string match frag_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend station_cells [$iterm getInst]
+  }
 }
 set station_cells [lsort -unique $station_cells]
 set station_region [odb::dbRegion_create $design input_station]
