@@ -207,7 +207,7 @@ Both buffers of every bank are cleared after a core reset, one word per cycle fo
 is 64 words. Each macro has its own write port, so all 32 clear in parallel. The slice registers ``rst_n`` once
 more inside, and writes all ones to words 0 to 63 while in reset and for 64 cycles after it. It takes no vector
 and no drain command during the clear. Its last clear write lands at most 66 cycles after the top leaves
-reset, for the 64 words and the slice's own reset register. The top raises ``frag_ready`` 72 cycles after it
+reset, for the 64 words, the pair's reset register in the spine and the slice's own. The top raises ``frag_ready`` 72 cycles after it
 leaves reset, and a vector needs four more edges to reach a slice, which leaves a margin of ten cycles.
 
 
@@ -216,7 +216,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each enters a two-stage synchronizer of
 its domain, and the logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. The
-slice's ``rst_n`` is already synchronous and is registered again inside the slice. In ``scan_mode`` the
+core reset reaches each slice pair through a register of its own in the spine beside the pair, and the slice
+registers its ``rst_n`` again inside. In ``scan_mode`` the
 synchronizers are bypassed and the pins reach the logic directly.
 
 - A core reset alone clears the pipelines, the flush engine, the counters and both buffers, and loses the tile

@@ -56,6 +56,17 @@ module wvac (
     .rst_n       (apb_rst_n)
   );
 
+  // SLICE RESETS
+  // Each pair takes the core reset from a register of its own beside it in the spine, because the
+  // path from the synchronizer at the east edge to the west pair's pins does not fit in one cycle.
+  (* keep *) reg west_pair_rst_n;
+  (* keep *) reg east_pair_rst_n;
+
+  always @(posedge clk) begin
+    west_pair_rst_n <= core_rst_n;
+    east_pair_rst_n <= core_rst_n;
+  end
+
   // INPUT STATION
   wire ctrl_accept;
   wire drain_done;
@@ -203,7 +214,7 @@ module wvac (
 
   wvac_slice u_slice0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_pair_rst_n),
     .slice_id     (2'd0),
     .vec_valid    (west_vector_valid),
     .vec_lane_en  (west_lane_en),
@@ -222,7 +233,7 @@ module wvac (
 
   wvac_slice u_slice1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_pair_rst_n),
     .slice_id     (2'd1),
     .vec_valid    (west_vector_valid),
     .vec_lane_en  (west_lane_en),
@@ -241,7 +252,7 @@ module wvac (
 
   wvac_slice u_slice2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_pair_rst_n),
     .slice_id     (2'd2),
     .vec_valid    (east_vector_valid),
     .vec_lane_en  (east_lane_en),
@@ -260,7 +271,7 @@ module wvac (
 
   wvac_slice u_slice3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_pair_rst_n),
     .slice_id     (2'd3),
     .vec_valid    (east_vector_valid),
     .vec_lane_en  (east_lane_en),

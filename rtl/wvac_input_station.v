@@ -29,11 +29,12 @@ module wvac_input_station (
   output reg           drain_wait_event
 );
 
-  // Each slice takes reset through one register of its own and then clears its 64
-  // words one per cycle, so its last clear write falls at most 65 edges after the first
-  // edge at which this station is out of reset (one edge allowed for its clear counter).
-  // frag_ready rises 72 edges after that edge, and a vector needs four more edges to
-  // reach a slice input register, which leaves eleven cycles of margin.
+  // Each slice takes reset through its pair's register in the spine and one register of
+  // its own, and then clears its 64 words one per cycle, so its last clear write falls at
+  // most 66 edges after the first edge at which this station is out of reset (one edge
+  // allowed for its clear counter). frag_ready rises 72 edges after that edge, and a
+  // vector needs four more edges to reach a slice input register, which leaves ten cycles
+  // of margin.
   localparam CLEAR_WAIT = 7'd72;
 
   genvar lane;

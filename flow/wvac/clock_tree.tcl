@@ -234,7 +234,9 @@ if {[eval $feed_error] >= 0} {
   set top_error {expr {$::insertion + [pin_arrival $::slice_pins SS] - [mean_clock_arrival clk SS]}}
   set error [expr {-[delay_ahead top_tree $top_loads $port_location $top_error]}]
 }
-if {abs($error) > 15.0} {
+# A chain of delay buffers sets the lead only to within half a buffer's delay (about 25 ps at SS
+# ahead of the top's tree), and the repair that follows works on what is left.
+if {abs($error) > 30.0} {
   utl::error FLW 107 [format "slice pins off their target by %.1f ps" $error]
 }
 
