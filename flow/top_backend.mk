@@ -1,7 +1,7 @@
 # TOP BACK END
 # Clock tree, routing, fill and GDS of the top on the slice views that SLICE_VIEW_SOURCE selects.
 # These runs are pinned at their own thread count, which is hashed into their stamps.
-TOP_BACKEND_THREADS ?= 5
+TOP_BACKEND_THREADS ?= 4
 TOP_BACKEND_OPENROAD := openroad -no_init -exit -threads $(TOP_BACKEND_THREADS)
 TOP_DIR := $(BUILD)/wvac
 SLICE_GDS := $(BUILD)/wvac_slice/6_final.gds

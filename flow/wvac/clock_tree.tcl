@@ -63,6 +63,10 @@ foreach inst [$design getInsts] {
 }
 utl::info FLW 104 "clock pins of [llength $slices] slices taken off the clock"
 
+source flow/lib/clock_gates.tcl
+adopt_region_cells
+detailed_placement {*}$detailed_placement_args
+
 # CLOCK TREE SYNTHESIS
 # The clk tree serves the top's registers and clock gates, and the pclk tree the APB registers.
 repair_clock_inverters
@@ -228,15 +232,19 @@ foreach iterm [$port_net getITerms] {
 }
 set feed_error {expr {[mean_clock_arrival clk SS] - $::insertion - [pin_arrival $::slice_pins SS]}}
 set port_location [list [expr {double($port_x) / $dbu - 6}] [expr {double($port_y) / $dbu}]]
-if {[eval $feed_error] >= 0} {
-  set error [delay_ahead slice_feed [list [[$design findInst clkbuf_slice_root] findITerm A]] $port_location $feed_error]
-} else {
-  set top_error {expr {$::insertion + [pin_arrival $::slice_pins SS] - [mean_clock_arrival clk SS]}}
-  set error [expr {-[delay_ahead top_tree $top_loads $port_location $top_error]}]
+# A buffer ahead of the top's tree drives the whole tree and moves it by 50 to 75 ps, too coarse to
+# set the lead. That chain is therefore rounded up by an allowance, so that the top's registers end
+# late, and the feed's own buffers, about 33 ps each, then take up the rest.
+if {[eval $feed_error] < 0} {
+  set top_allowance 40.0
+  set top_error {expr {$::insertion + [pin_arrival $::slice_pins SS] - [mean_clock_arrival clk SS] + $::top_allowance}}
+  delay_ahead top_tree $top_loads $port_location $top_error
+  if {[eval $feed_error] < 0} {
+    utl::error FLW 108 [format "the top's registers still lead the slices by %.1f ps" [expr {-[eval $feed_error]}]]
+  }
 }
-# A chain of delay buffers sets the lead only to within half a buffer's delay (about 25 ps at SS
-# ahead of the top's tree), and the repair that follows works on what is left.
-if {abs($error) > 30.0} {
+set error [delay_ahead slice_feed [list [[$design findInst clkbuf_slice_root] findITerm A]] $port_location $feed_error]
+if {abs($error) > 20.0} {
   utl::error FLW 107 [format "slice pins off their target by %.1f ps" $error]
 }
 
@@ -270,7 +278,8 @@ estimate_parasitics -placement
 # The slices take most of the core, so the utilization limit is set above their share.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization -verbose
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $hold_buffer_percent -verbose
 
 # DETAILED PLACEMENT
 adopt_region_cells

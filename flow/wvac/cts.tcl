@@ -5,6 +5,14 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 50
 
+# CLOCK GATE CLONES
+# Each clock gate is split by location into ICGx4 clones of at most 32 registers, as in the slice.
+# Left whole, the capture gates in the west region hung on a leaf whose wires ran some 250 ps, so
+# the capture registers came 240 ps after the reference register at FF and hold repair took
+# 12,213 buffers.
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set gate_cluster_size 32
+
 # The slices' clock pins are kept off the tree builder and get a feed of their own.
 set macro_clock_pins {clk}
 set feed_buffer BUFx12_ASAP7_75t_R
@@ -15,6 +23,9 @@ set delay_buffer BUFx4_ASAP7_75t_R
 # flat timing at the top.
 set setup_margin 0
 set hold_margin 10
+# The top's tree spreads its registers over about 150 ps, and hold repair stopped at 8,206 buffers
+# with the default limit of 20% of the instances (RSZ-0060), so the limit is raised.
+set hold_buffer_percent 40
 set headroom_endpoints {}
 set headroom 0
 

@@ -12,11 +12,12 @@ set congestion_iterations 10
 
 # REPAIR LIMIT
 # Hold repair at the top's global route stalled at -125.5 ps on the fragment inputs, whose setup is
-# at zero, and ran 47 minutes without progress, so here it stops after 500 iterations.
+# at zero, and ran 47 minutes without progress, so here it stops after 500 iterations. It may add
+# as many buffers as at the clock tree (see cts.tcl).
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-hold" in $args} {
-    lappend args -max_iterations 500
+    lappend args -max_iterations 500 -max_buffer_percent $::hold_buffer_percent
   }
   flow_repair_timing {*}$args
 }
