@@ -183,7 +183,7 @@ $(SIGNOFF_OUT)/targets.step: | $(SIGNOFF_OUT)/signoff-wvac.step
 $(SIGNOFF_OUT)/xcheck.step $(SIGNOFF_OUT)/latency.step: $(SIGNOFF_OUT)/%.step:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $*; echo $$? > $(SIGNOFF_OUT)/$*.status
 
-images: runs/wvac_slice_place.png runs/wvac_place.png runs/wvac_congestion.png
+images: runs/wvac_slice_place.png runs/wvac_place.png runs/wvac_congestion.png runs/wvac_slice_route.png runs/wvac_route.png
 
 clean-slice:
 	rm -rf $(BUILD)/wvac_slice

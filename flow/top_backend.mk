@@ -77,6 +77,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds
 	$(TOP_BACKEND_ENV) $(TIME) -o $(TOP_DIR)/logs/6_gds.time $(PYTHON_EXE) flow/lib/gds.py > $(TOP_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
+runs/wvac_route.png: $(TOP_DIR)/6_final.odb flow/lib/image.py flow/lib/image_def.tcl
+	$(call top_backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
+	$(TOP_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(TOP_DIR)/logs/image_route.log 2>&1
+
 .PHONY: wvac-cts wvac-route_global wvac-route wvac-final wvac-gds
 wvac-cts: $(TOP_DIR)/4_cts.odb
 wvac-route_global: $(TOP_DIR)/5_1_global_route.odb

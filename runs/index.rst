@@ -31,6 +31,12 @@ routed-view global route       top    global route   -437.4    -28,001   -91.9 F
 routed-view congestion probe   top    global route   --        --        --         14,759    --   --          top_final_views.rst
 fenced port buffers            top    placement      +4.1      0         --         --        --   --          top_port_buffers.rst
 fenced port buffers, probe     top    global route   -207.0    -3,791    --         0         --   --          top_port_buffers.rst
+pair reset registers           top    placement      +4.8      0         --         --        --   --          top_first_pass.rst
+clock gates whole              top    clock tree     -18.4     -42       -210.0 FF  --        --   --          top_first_pass.rst
+clock gates cloned             top    clock tree     -0.8      -1        -43.7 FF   --        --   --          top_first_pass.rst
+first routed top               top    global route   -81.5     -28,611   -43.9 FF   0         --   --          top_first_pass.rst
+first routed top               top    final          -111.2    -7,832    -64.1 FF   0         0    --          top_first_pass.rst
+slice on the frozen RTL        slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

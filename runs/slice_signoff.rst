@@ -103,3 +103,12 @@ with 31 slew buffers and a total displacement of 347 um. The detailed route that
 912,630 violations at 30% of its first iteration, against 17,308 at the end of the full route's
 first iteration, and was stopped; its cause was not found in this pass. The final stage therefore
 still takes the routed database, and the sign-off figures above stand.
+
+Run again on the frozen RTL
+---------------------------
+
+The top's RTL changed after this run (the counters' event register and the pair reset registers).
+The slice's own files did not, and its synthesized netlist was compared and found unchanged, so
+its layout stands. The slice's bench runs in the top's testbench, so the full sign-off run was made
+again on the frozen RTL and recorded. It ends in SIGNOFF OPEN with the same 23 checks passing and
+the same figures in ir, slack, clocks and electrical, and ``runs/signoff.csv`` did not change.

@@ -19,9 +19,9 @@ the hand-built feed now sets the slices' pins ahead of the top's registers::
     SS            582.0        259.3        322.7        339.5
     FF            347.4        162.9        184.5        339.5
 
-The lead reaches 323 of the 340 ps at SS. The stage takes the slow corner's target for both
-corners, so at FF the slices' registers are clocked about 150 ps after the top's; the slice's own
-insertion at FF (about 190 ps) would be the right target there. After repair (7,961 hold buffers,
+The lead reaches 323 of the 340 ps at SS. The target column repeats the slow corner's insertion at
+FF. Read against the fast view's own insertion (191.0 ps), the FF lead of 184.5 ps leaves the
+slices' registers within 7 ps of the top's there, not 150 ps late as this record first stated. After repair (7,961 hold buffers,
 32,681 cells before fill) the tree step read:
 
 ================================ ============ ============
@@ -82,5 +82,5 @@ Open
 - The west mouth needs more room, or the congestion map of this run needs reading against the
   placed-view run's to find what moved: a taller spine at its west end, or a west region that
   feeds the spine over a longer edge, judged at global route.
-- The FF target of the slices' clock lead should come from the fast view.
+- The FF report of the slices' clock lead should read the fast view's target.
 - Detailed routing, fill, the top's GDS, its IR drop and its full sign-off run were not reached.

@@ -6,9 +6,7 @@ writeback. It takes one 16-lane fragment vector per cycle at 1.125 GHz and drain
 The design is built in ASAP7 as a top `wvac` with four hardened slices `wvac_slice`, each holding four banks of
 two `fakeregfile_64x64` macros (32 macros in all).
 
-![Placed top: four slices around the spine, the input station in the west region](runs/wvac_place.png)
-
-![Routed slice: cells by kind, clock gates in red, the eight bank macros along the south edge](runs/wvac_slice_route.png)
+![Routed top: the four slices (blue) around the spine, the input station in the west region and the flush engine and APB registers in the east, cells by kind with clock gates in red](runs/wvac_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes [doc/integration.rst](doc/integration.rst).
@@ -16,12 +14,12 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the RTL of commit `a4ba710`, which is unchanged since. Layout figures of the slice
-come from the flow of commit `f2226f2` (runs/slice_clock_tree.rst, runs/slice_signoff.rst), those of the top from
-the flow of commit `c8dd0ed` (runs/top_final_views.rst); the bench figures come from the testbench of the latest
-commit. The design is not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is. The slice's first
-full run ends in SIGNOFF FAIL, with every miss listed in signoff/pending; the top has no routed layout yet, so no
-full run of the top was made.
+Every figure below was made on the frozen RTL of commit `4a80365`. The slice's layout comes from the flow of
+commit `f2226f2` (runs/slice_clock_tree.rst, runs/slice_signoff.rst); its own RTL files are unchanged since, and
+its synthesized netlist is identical on the frozen RTL. The top's layout comes from the flow of commit `10300e3`
+(runs/top_port_buffers.rst, runs/top_first_pass.rst). The sign-off figures of both levels come from full runs on
+the frozen RTL. The design is not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is.
+Both levels have a GDS and a full run in both modes; every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,15 +39,18 @@ full run of the top was made.
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 1.07%, VSS 1.23% (estimate, 2 mW a macro) | runs/slice_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 51.1 ps on 5 of 1,346; 107 ps on 20 of 7,191 pins | runs/slice_signoff.rst |
-| top setup at SS after the clock tree, 889 ps | no miss | -183.8 ps (clk group), fragment inputs -6.4 ps | runs/top_final_views.rst |
-| top global-route overflow | none | 16,502 tracks west of x = 100 um, on the routed slice's views | runs/top_final_views.rst |
-| top GDS and full sign-off | both modes, every check | not reached | runs/top_final_views.rst |
+| top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
+| top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
+| top global-route overflow | none | 0 | runs/top_first_pass.rst |
+| top detailed route | no marker | 0 markers after 8 iterations (102 min) | runs/top_first_pass.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; 19 checks pass (LVS, routing, crossings and gatesim among them); slack, electrical, clocks, ir, equiv (slice scan pins) and rtl fail; its DRC had not ended when these figures were written | `signoff run signoff/wvac.toml` |
+| flat timing across both levels, extracted | no miss | setup -191.0 ps at SS, hold -109.1 ps at FF (func) | `make flat-timing` on the final data |
+| scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 48.8% placed, 53.3% in the final layout (core as planned for 48%) | `scripts/check_targets.sh` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
 | channels | at most 10 um | widest 8.2 um (placed) | `scripts/check_targets.sh` |
 | SLVT share | at most 32% of cells | slice 0.9% of all cells, 1.3% without fill (final); top 0.5% (placed) | `scripts/check_targets.sh` |
-| scan chains | every chain shifts, length and polarity | slice 4 of 4 on the final netlist; top 17 of 17 on the placed netlist | `make scan-shift` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -57,35 +58,42 @@ power) are estimates.
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL of both levels at full size, the self-checking testbench
-(twelve runs on the RTL, passing), mutants and coverage at both levels, constraints by mode for both levels, the
-slice's flow from synthesis to a routed, filled GDS that passes DRC, LVS and equivalence, the floorplan and scan
-check, the scan shift simulation, the layout target checks, the X check, the latency check, and CI. The flat
-timing script across both levels exists and has run on placed data only.
+(twelve runs on the RTL, passing), mutants and coverage at both levels (coverage in CI), constraints by mode for
+both levels, the slice's flow from synthesis to a routed, filled GDS that passes DRC, LVS and equivalence, the
+top's flow from synthesis through detailed routing to its GDS (merged with the routed slice's layout), with no routing marker, the floorplan and scan check, the
+scan shift simulation, the layout target checks, the X check, the latency check, and CI.
+
+The RTL is frozen at commit `4a80365`. Its last two changes were called for by the top's runs: a register for the
+counters' events beside them (the BUBBLES path missed setup by 183.8 ps after the top's clock tree,
+runs/top_port_buffers.rst), and a register of the core reset for each slice pair in the spine (the reset path to
+`u_slice2/rst_n` missed by 99.4 ps, runs/top_first_pass.rst). Later changes to the function go in as an ECO.
 
 Open:
 
-- The RTL is not frozen. The top's runs call for two changes: a register stage for the BUBBLES event beside the
-  counters (the event register sits in the west input station and the counter in the east region, and the path
-  misses setup at every top stage), and a registered copy of the core reset for each slice pair in the spine.
-  Coverage runs in CI already.
-- The slice misses setup by 31.7 ps and hold by 10.9 ps on its extracted parasitics, 27 data pins exceed the slew
-  limit, and one leaf of the ungated clock tree, spread along the macros, breaks the clock slew limit and the port
-  skew window. An ECO stage on the routed database and a split of that leaf are the next steps.
-- The slice's static IR drop is 0.07 and 0.23 points over its 1% share, beside a bank macro; the grid there was not
-  analysed yet.
-- The top has no routed layout. On the routed slice's views its global route leaves 16,502 tracks of overflow in
-  the west region and at the spine's west mouth, against none on the placed slice's views; the cause of the
-  difference is not yet established, and the spine leaves little margin (runs/top_final_views.rst). Detailed
-  routing, fill, the top's GDS, its IR drop and its full `signoff run` were not reached, so flat timing across
-  both levels (`make flat-timing`) has not run on final data either.
-- The top's clock feed sets the slices' lead at FF from the slow corner's insertion delay, so the slices are
-  clocked about 150 ps late against the top's registers at FF.
+- Neither level is signed off. The slice's full run ends in SIGNOFF OPEN with 23 checks passing and its misses
+  (setup -31.7 ps, hold -10.9 ps, 27 slew pins, clock slew and port skew on one leaf, IR drop 1.07% and 1.23%)
+  in signoff/pending. The top's full run (runs/top_first_pass.rst) fails slack (setup -111.2 ps,
+  hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew 83.1 ps, clock slew 220.6 ps), ir (5.65%
+  and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses on the
+  16 slice scan inputs that the flow rewires are the command's: its [[inserted]] entry takes only the top's ports.
+  The scan shift simulation of every chain stands in for them.
+- The top's clock tree spreads its registers over about 180 ps at SS. The fragment inputs, whose budget counts
+  from the registers' mean arrival, miss setup by about 70 ps after global routing, and the core reset
+  synchronizer sits on a late leaf (-81.5 ps into the counters' clock gates). A tree balanced to the port
+  registers is the next step.
+- An ECO stage on the routed slice (repair on extracted parasitics, a split of the late clock leaf, incremental
+  route) is written but its result is not yet the flow's final database (runs/slice_signoff.rst).
+- The slice's IR drop comes from rails in three bank channels fed by one M5 pair each; M5 pairs at the macro row
+  ends bring both rails to 0.67% or less in the same analysis, but the grid change is not yet in the flow
+  (runs/slice_ir.rst).
 - Both levels are near twice the specification's size estimates (see the plan's sizing section). The locked cell
   limits are twice the estimates and allow both; signoff/pending lists the difference.
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
   could not reach an east port within the port's functional budget.
+- The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
+  iterations, so that a pass ends within a working session.
 
 ## Tools
 
