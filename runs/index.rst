@@ -36,6 +36,7 @@ clock gates whole              top    clock tree     -18.4     -42       -210.0 
 clock gates cloned             top    clock tree     -0.8      -1        -43.7 FF   --        --   --          top_first_pass.rst
 first routed top               top    global route   -81.5     -28,611   -43.9 FF   0         --   --          top_first_pass.rst
 first routed top               top    final          -111.2    -7,832    -64.1 FF   0         0    --          top_first_pass.rst
+first routed top               top    sign-off       -111.2    -10,940   -67.5 FF   0         0    7,319       top_first_pass.rst
 slice on the frozen RTL        slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 

@@ -138,8 +138,10 @@ has to be set again after routing, or set against routed wire estimates.
 Sign-off
 --------
 
-The full run (``signoff run -j 8 signoff/wvac.toml --record``, both modes) passed 19 checks, LVS,
-routing, crossings, gatesim, bench, coverage, mutants, grid and power among them. These failed:
+The full run (``signoff run -j 8 signoff/wvac.toml --record``, both modes, 63 minutes) ended in
+SIGNOFF FAIL with 21 checks passing, DRC (the deck on 235 of the die's 1,175 windows), LVS, routing,
+crossings, gatesim, bench, coverage, mutants, grid and power among them. ``levels`` is open, because
+the slice's run is open. These failed:
 
 - slack: setup -111.2 ps at SS on 651 of 26,349 endpoints (``east_vector[253]`` to
   ``u_slice3/vec_word[220]``), output setup -4.0 ps at ``frag_ready``, hold -34.0 ps at SS,
@@ -154,8 +156,9 @@ routing, crossings, gatesim, bench, coverage, mutants, grid and power among them
 - structure: ``apb_pwdata[31:1]`` are unread, as the register table specifies for CTRL. An
   ``[[allow]]`` entry was added after the run, and a run of structure alone then passed.
 
-Each miss stands in signoff/pending. The top's DRC check had not ended when this record was
-written.
+Each miss stands in signoff/pending. ``make targets`` on both final layouts passed outline,
+channels (widest 8.2 um), SLVT share (1.6% of the top's cells without fill), slice utilization and
+latency, and failed the IR shares (6.72% and 6.41% in all against 3%).
 
 Not checked or not done
 -----------------------

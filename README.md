@@ -38,19 +38,20 @@ Both levels have a GDS and a full run in both modes; every miss is listed in sig
 | slice merge and bank-loop headroom | 60 ps each (DR-5) | +50.1 / +66.4 ps (flow, extracted) | runs/slice_signoff.rst |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 1.07%, VSS 1.23% (estimate, 2 mW a macro) | runs/slice_signoff.rst |
+| top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate) | runs/top_first_pass.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 51.1 ps on 5 of 1,346; 107 ps on 20 of 7,191 pins | runs/slice_signoff.rst |
 | top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
 | top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
 | top global-route overflow | none | 0 | runs/top_first_pass.rst |
 | top detailed route | no marker | 0 markers after 8 iterations (102 min) | runs/top_first_pass.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; 19 checks pass (LVS, routing, crossings and gatesim among them); slack, electrical, clocks, ir, equiv (slice scan pins) and rtl fail; its DRC had not ended when these figures were written | `signoff run signoff/wvac.toml` |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 21 checks passing (DRC, LVS, routing, crossings, gatesim among them); slack, electrical, clocks, ir, equiv and rtl (slice scan pins), structure (fixed since) fail; levels open | `signoff run signoff/wvac.toml` |
 | flat timing across both levels, extracted | no miss | setup -191.0 ps at SS, hold -109.1 ps at FF (func) | `make flat-timing` on the final data |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 48.8% placed, 53.3% in the final layout (core as planned for 48%) | `scripts/check_targets.sh` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
-| channels | at most 10 um | widest 8.2 um (placed) | `scripts/check_targets.sh` |
-| SLVT share | at most 32% of cells | slice 0.9% of all cells, 1.3% without fill (final); top 0.5% (placed) | `scripts/check_targets.sh` |
+| channels | at most 10 um | widest 8.2 um (final) | `scripts/check_targets.sh` |
+| SLVT share | at most 32% of cells | slice 0.9% of all cells, 1.3% without fill (final); top 1.0% of all cells, 1.6% without fill (final) | `scripts/check_targets.sh` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -72,7 +73,8 @@ Open:
 
 - Neither level is signed off. The slice's full run ends in SIGNOFF OPEN with 23 checks passing and its misses
   (setup -31.7 ps, hold -10.9 ps, 27 slew pins, clock slew and port skew on one leaf, IR drop 1.07% and 1.23%)
-  in signoff/pending. The top's full run (runs/top_first_pass.rst) fails slack (setup -111.2 ps,
+  in signoff/pending. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
+  among them, and fails slack (setup -111.2 ps,
   hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew 83.1 ps, clock slew 220.6 ps), ir (5.65%
   and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses on the
   16 slice scan inputs that the flow rewires are the command's: its [[inserted]] entry takes only the top's ports.
