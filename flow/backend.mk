@@ -41,19 +41,46 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 	$(call backend_openroad,5_route,flow/lib/route.tcl)
 
 # ECO
-# Repair on the routed slice's extracted parasitics, then an incremental detailed route. Its first run
-# failed in the route, so the final stage still takes the routed database.
+# Repair on the routed slice's extracted parasitics, then an incremental detailed route. The
+# extraction has a session of its own, because it rewrites the wires of the database it reads. A
+# route session that ends with code 3 has listed nets to reroute and is run again, twice at most.
 $(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb $(wvac_slice_COMMON) flow/lib/eco.tcl flow/lib/corners.tcl \
     flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/5_2_eco.odb: $(SLICE_DIR)/stamps/eco
-	$(call backend_openroad,5_2_eco,flow/lib/eco.tcl)
+	$(call backend_openroad,5_2_eco_extract,flow/lib/eco.tcl,ECO_STEP=extract)
+	$(call backend_openroad,5_2_eco_repair,flow/lib/eco.tcl,ECO_STEP=repair)
+	@rm -f $(SLICE_DIR)/reports/eco_reroute.txt
+	@for attempt in 1 2 3; do \
+	  echo "ECO route, attempt $$attempt"; \
+	  status=0; $(SLICE_BACKEND_ENV) ECO_STEP=route $(TIME) -o $(SLICE_DIR)/logs/5_2_eco_route$$attempt.time $(BACKEND_OPENROAD) \
+	    flow/lib/eco.tcl > $(SLICE_DIR)/logs/5_2_eco_route$$attempt.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { tail -20 $(SLICE_DIR)/logs/5_2_eco_route$$attempt.log; exit 1; }; \
+	done; echo "the ECO route still stopped on pin access after three attempts"; exit 1
 
 # FILL, FINAL DATABASE AND GDS
-$(SLICE_DIR)/stamps/final: $(SLICE_DIR)/5_route.odb $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl FORCE
+# SLICE_FINAL_SOURCE = eco takes the ECO's database to the final stage. The finish script reads
+# 5_route.odb in its block folder, so it then runs in a folder of its own, where that name links to
+# the ECO's database, and its results are moved up.
+SLICE_FINAL_SOURCE ?= route
+SLICE_FINAL_DB_route := $(SLICE_DIR)/5_route.odb
+SLICE_FINAL_DB_eco := $(SLICE_DIR)/5_2_eco.odb
+SLICE_FINAL_DIR := $(SLICE_DIR)/final_from_$(SLICE_FINAL_SOURCE)
+$(if $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)),,$(error SLICE_FINAL_SOURCE must be route or eco, not $(SLICE_FINAL_SOURCE)))
+
+$(SLICE_DIR)/stamps/final: $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)) $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/stamps/final
+ifeq ($(SLICE_FINAL_SOURCE),route)
 	$(call backend_openroad,6_final,flow/lib/finish.tcl)
+else
+	@rm -rf $(SLICE_FINAL_DIR) && mkdir -p $(SLICE_FINAL_DIR) $(SLICE_DIR)/reports
+	@ln -s ../$(notdir $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE))) $(SLICE_FINAL_DIR)/5_route.odb
+	@ln -s ../reports $(SLICE_FINAL_DIR)/reports
+	$(call backend_openroad,6_final,flow/lib/finish.tcl,BLOCK_DIR=$(SLICE_FINAL_DIR))
+	mv $(SLICE_FINAL_DIR)/6_final.odb $(SLICE_FINAL_DIR)/6_final.def $(SLICE_FINAL_DIR)/6_final.v $(SLICE_FINAL_DIR)/6_final.spef $(SLICE_DIR)/
+endif
 
 $(SLICE_DIR)/stamps/gds: $(SLICE_DIR)/6_final.def flow/lib/gds.py FORCE
 	$(backend_stamp)

@@ -1,28 +1,97 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 set corners {SS FF}
+set step $::env(ECO_STEP)
+if {$step ni {extract repair route}} {
+  utl::error FLW 127 "ECO_STEP is extract, repair or route, not $step"
+}
+
+# EXTRACTED PARASITICS
+# Extraction orders every net's wire again in the database it reads and drops the router's patches.
+# The router then sees shorts, spacing and min-area errors on nets that the ECO never touched
+# (2.4 million markers after its first pass over the unchanged slice), so the extraction runs in a
+# session of its own and the repair reads its SPEF.
+if {$step eq "extract"} {
+  read_db $block_dir/5_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $block_dir/5_route.spef
+  exit
+}
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on an unchanged net, whose old wire meets a pin just inside the
+# edge of a routing window that holds none of the pin's access points. Such a net then loses its wire
+# as well, and the route is run again in a new session: the session ends with code 3, and the nets
+# are listed in eco_reroute.txt.
+if {$step eq "route"} {
+  read_db $block_dir/5_2_eco_placed.odb
+  set design [ord::get_db_block]
+  set reroute_file $block_dir/reports/eco_reroute.txt
+  if {[file exists $reroute_file]} {
+    foreach name [split [string trim [exec cat $reroute_file]] "\n"] {
+      set net [$design findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 128 "no net $name to reroute"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 129 "[llength [split [string trim [exec cat $reroute_file]] "\n"]] unchanged nets lost their wires to pin access"
+  }
+
+  set drc_report $block_dir/reports/eco_drc.rpt
+  set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+  if {[catch {tee -variable route_log $route} message]} {
+    set nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      set inst [$design findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+    if {$nets eq ""} {
+      error $message
+    }
+    set out [open $reroute_file a]
+    puts $out [join $nets "\n"]
+    close $out
+    utl::warn FLW 126 "pin access stopped the route on [join $nets {, }]"
+    exit 3
+  }
+  write_db $block_dir/5_2_eco.odb
+
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers > 0} {
+    utl::warn FLW 121 "the ECO route left $markers markers, see $drc_report"
+  } else {
+    utl::info FLW 120 "no routing markers left after the ECO"
+  }
+  exit
+}
+
+# REPAIR
 read_db $block_dir/5_route.odb
-read_corner_libraries $corners
 set design [ord::get_db_block]
+set dbu [$design getDbUnitsPerMicron]
+read_corner_libraries $corners
 source flow/$block/groups.tcl
 source flow/$block/cts.tcl
 source flow/$block/route.tcl
 set_dont_use $dont_use_cells
 
-# EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $block_dir/5_route.spef
+set_parasitics_model
 foreach corner $corners {
   read_spef -corner $corner $block_dir/5_route.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_parasitics_model
 source flow/$block/groups.tcl
 report_corner_slack $block_dir/reports/eco_before.txt $corners
 
-# REPAIR
+# UNCHANGED CELLS AND NETS
 # Only new and resized cells may move: every other cell is locked around the legalization, so the
 # routing of the rest stays as it is. A net whose pins change or move loses its wires, and the
 # router routes it again.
@@ -47,14 +116,155 @@ foreach inst [$design getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
+
+# LEAF SPLIT
+# A leaf of the ungated tree whose registers spread wider than the tree's sink cluster diameter is
+# split at the widest gaps between them into groups of at least four registers. The clones stand
+# beside the leaf's own buffer: placed at their groups, the late leaf's clones lengthened the wire of
+# the net above it, which feeds seven other leaves, and made every one of them later.
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spread {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [sink_point $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_at_gaps {sinks limit smallest} {
+  lassign [spread $sinks] width height
+  if {max($width, $height) <= $limit || [llength $sinks] < 2 * $smallest} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set keyed [lsort -integer -index $index [lmap sink $sinks {list {*}[sink_point $sink] $sink}]]
+  set cut $smallest
+  set widest -1
+  for {set i $smallest} {$i <= [llength $keyed] - $smallest} {incr i} {
+    set gap [expr {[lindex $keyed $i $index] - [lindex $keyed [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set ordered [lmap item $keyed {lindex $item 2}]
+  return [concat [split_at_gaps [lrange $ordered 0 [expr {$cut - 1}]] $limit $smallest] \
+    [split_at_gaps [lrange $ordered $cut end] $limit $smallest]]
+}
+
+proc group_center {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [sink_point $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Nets reached from the clock port through buffers alone
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[buffer_tree [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+set leaf_limit [expr {$sink_cluster_diameter * $dbu}]
+set split_nets {}
+foreach leaf [buffer_tree [[$design findBTerm clk] getNet]] {
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$sinks eq "" || [lsearch -exact [lmap sink $sinks {[[$sink getInst] getMaster] isSequential}] 0] >= 0} {
+    continue
+  }
+  lassign [spread $sinks] width height
+  if {max($width, $height) <= $leaf_limit} {
+    continue
+  }
+
+  set buffer [[$leaf getFirstOutput] getInst]
+  set groups [split_at_gaps $sinks [expr {$leaf_limit / 2}] 4]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distances [lmap group $groups {
+    lassign [group_center $group] x y
+    expr {abs($x - $buffer_x) + abs($y - $buffer_y)}
+  }]
+  set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set input [[$buffer findITerm A] getNet]
+  lappend split_nets $input $leaf
+  set index 0
+  foreach group $groups {
+    if {$index != $kept} {
+      set clone [odb::dbInst_create $design [$buffer getMaster] "[$buffer getName]_split$index"]
+      [$clone findITerm A] connect $input
+      set clone_net [odb::dbNet_create $design "[$leaf getName]_split$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm Y] connect $clone_net
+      lappend split_nets $clone_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $clone_net
+      }
+      $clone setLocation $buffer_x $buffer_y
+      $clone setPlacementStatus PLACED
+    }
+    incr index
+  }
+  utl::info FLW 124 [format "leaf %s: %d registers over %.1f by %.1f um split into groups of %s" [$buffer getName] \
+    [llength $sinks] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [join [lmap group $groups {llength $group}] /]]
+}
+set split_nets [lsort -unique $split_nets]
+utl::info FLW 125 "[llength $split_nets] clock nets changed by the leaf split"
+
+# TIMING REPAIR
+# The SPEF still gives the split nets their old wires, so they are estimated from the placement
+# until they are routed. The estimator crashes on a single net until a repair has set it up, and a
+# full estimate in its place made the global router stop in the setup repair (GRT-0703).
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $split_nets {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
 set clock_period [get_property [get_clocks clk] period]
 set_max_delay [expr {$clock_period - $headroom}] -to $headroom_endpoints
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -verbose
 unset_path_exceptions -to $headroom_endpoints
 source flow/$block/groups.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -verbose
+report_corner_slack $block_dir/reports/eco_repaired.txt $corners
+
+# LEGALIZATION
 set locked {}
 foreach inst [$design getInsts] {
   set name [$inst getName]
@@ -82,18 +292,4 @@ foreach net [$design getNets] {
 }
 utl::info FLW 122 "$changed nets lost their wires to the ECO"
 global_route -end_incremental
-
-# DETAILED ROUTE
-set drc_report $block_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-write_db $block_dir/5_2_eco.odb
-
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [regexp -all -line {^violation type} [exec cat $drc_report]]
-}
-if {$markers > 0} {
-  utl::warn FLW 121 "the ECO route left $markers markers, see $drc_report"
-} else {
-  utl::info FLW 120 "no routing markers left after the ECO"
-}
+write_db $block_dir/5_2_eco_placed.odb

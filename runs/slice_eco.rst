@@ -1,0 +1,145 @@
+Slice: ECO stage on the routed slice
+====================================
+
+The ECO stage (``make wvac_slice-eco``, ``flow/lib/eco.tcl``, 6 threads) takes the routed slice of the
+first sign-off run, repairs it on its extracted parasitics, splits the wide leaves of the ungated
+clock tree, and routes the changes incrementally. Its database was taken through the final stage
+with ``make wvac_slice-final SLICE_FINAL_SOURCE=eco`` and signed off in full
+(``signoff run -j 4``, about 40 minutes), in a build folder of its own. The default final stage
+still takes the routed database.
+
+Cause of the route violations
+-----------------------------
+
+The first ECO run extracted the slice in the same session that later routed it. Extraction orders
+every net's wire again in the database it reads and drops the router's patches, and the rewritten
+wires are not the routed ones. A DEF of the routed slice written before and after
+``extract_parasitics`` differs on every routed net::
+
+    before  + ROUTED M3 ( 93825 2079 ) ( * 2781 )
+            ...
+            NEW M2 ( 93825 2781 ) RECT ( -23 -9 0 9 )  ;
+    after   + ROUTED M1 ( 93717 2079 ) VIA12 ( 93825 * ) VIA23 ( * 2781 ) VIA23 VIA12 ;
+
+The router's own check of a 20 by 20 um window found 5 markers in the slice as routed and 35,568
+after the extraction alone: at least 10,000 shorts (many to VDD and VSS), 8,969 min-area, 2,793
+spacing and about 3,200 end-of-line errors, mostly on M2 and M3. Started on the unchanged slice
+after an extraction, the router reported 948,930 violations at 30% of its first pass (the failed
+ECO run had 912,630 there) and 2,418,869 at its end, and then crashed in its connectivity check on
+zero-length segments. The M4 tracks moved by half a pitch, the routing layers (M2 to M6, guides on
+M1 to M6 only) and the router's options were as in the route stage, and the database held no filler
+cell and no fill.
+
+The extraction now has a session of its own, which writes the SPEF and exits. The repair session
+reads it for both corners, and the router works in a third session on the database that the repair
+wrote. The final stage writes its database ahead of its extraction for the same reason.
+
+With the extraction apart, the router stopped in its third pass on a net that the ECO had not
+touched::
+
+    [ERROR DRT-1231] Pin u_merge_tree.match4\[43\]$_DFF_P_/SI does not have access point
+
+The pin's M2 shape ends at x = 116.852 um, 2 nm past the edge of a routing window of that pass, and
+none of its access points lies inside that window. The route session now lists the nets of such
+pins, takes their wires off, and ends with code 3, and make runs it again (three attempts at most).
+The second attempt routed clean with net ``_05531_`` rerouted.
+
+Leaf split
+----------
+
+Every leaf of the ungated tree whose registers spread wider than the tree's sink cluster diameter
+(50 um) is split at the widest gaps between its registers. A group is split again while it spans
+more than 25 um and holds eight registers or more, so that every group keeps at least four. The leaf
+buffer keeps the group nearest to it, and each other group gets a clone of the buffer fed
+from the same net::
+
+    [INFO FLW-0124] leaf clkbuf_leaf_64_clk_regs: 20 registers over 91.9 by 17.8 um split into groups of 5/9/6
+    [INFO FLW-0124] leaf clkbuf_leaf_62_clk_regs: 20 registers over 60.9 by 23.8 um split into groups of 15/5
+    [INFO FLW-0124] leaf clkbuf_leaf_31_clk_regs: 20 registers over 54.4 by 26.7 um split into groups of 5/9/6
+
+The late leaf is the first. Its buffer stands at (96, 15) um at the end of a 100 um branch of
+``clknet_3_6_0_clk_regs``, which feeds seven other leaves, and it drove 40 fF. Two placements of
+the clones were compared on placement estimates of the whole slice:
+
+======================== =============== ============== ==============
+clones                   net above, slew late leaf's     other leaves on
+                         (ps, SS)        registers (ps)  that net (ps)
+======================== =============== ============== ==============
+none                     78              391 to 404     --
+at their groups          137             391 to 411     +11
+beside the leaf buffer   86              380 to 390     +1.5
+======================== =============== ============== ==============
+
+The clones stand beside the leaf buffer, and the legalizer moves them to free sites nearby.
+
+The SPEF still gives the split nets their old wires, so the stage estimates these ten nets from
+their placement before the timing repair. The estimator crashed on a single net until a repair had
+set it up. A full estimate ahead of the split stopped ``repair_design`` with EST-0104, and one after
+the split stopped the setup repair with GRT-0703. The single-net estimate therefore follows
+``repair_design``.
+
+Repair and route
+----------------
+
+The repair inserted 31 slew buffers, resized 115 cells (15 up, 100 in threshold voltage) and added
+242 hold buffers. 599 nets lost their wires, and one more (``_05531_``) in the second attempt. The
+stage took 55 minutes: 42 s of extraction, 6 minutes of repair, 23 minutes for the first route
+attempt and 25 for the second, whose detailed route took 18 minutes at 9.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 3366.
+    [INFO DRT-0199]   Number of violations = 218.
+    [INFO DRT-0199]   Number of violations = 155.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0120] no routing markers left after the ECO
+
+Results
+-------
+
+The sign-off run ended ``SIGNOFF FAIL``. Slack failed on setup at SS and hold at FF, and clocks and
+slack also failed because three pending rows no longer match a miss (output setup, port skew and
+clock slew). IR and electrical stayed open. The other 24 checks passed, among them DRC, LVS, the
+equivalence checks, gatesim, routing and record.
+
+::
+
+    fail setup/func/SS: -0.02532 ns (at least 0), u_crossbar.g_bank[0].bank_pending[1]$_DFFE_PP_/QN to g_bank[0].u_bank.request_word[26]$_DFF_P_/D; 19 of 15327 endpoints miss, by 0.1584 ns in all
+    fail hold/func/FF: -0.002536 ns (at least 0), u_crossbar.g_lane[12].word[14]$_DFF_P_/QN to u_crossbar.g_lane[10].word[23]$_DFF_P_/SI; 2 of 15327 endpoints miss, by 0.004129 ns in all
+    pass port_skew/func/SS/clk: 0.038432 ns (at most 0.04445), drain_beat_q[1]$_DFF_P_/CLK at 0.4012, mean 0.3627; 0 of 1346 port registers over
+    pass slew/func/TT: 46.207 ps (at most 60), in_word[806]$_DFF_P_/CLK; 0 of 7191 pins over
+
+============================== ========================= =========================
+figure (sign-off)              first routed slice        ECO
+============================== ========================= =========================
+setup WNS, SS (ps)             -31.7, 130 endpoints      -25.3, 19 endpoints
+output setup WNS, SS (ps)      -7.4                      +3.3
+hold WNS, FF (ps)              -10.9, 6 endpoints        -2.5, 2 endpoints
+data slew over 0.32 ns, SS     27 pins, up to 0.363 ns   5 pins, up to 0.331 ns
+clock slew, TT (ps)            107.1, 20 pins over 60    46.2, none over
+port skew, SS (ps)             51.1, 5 registers over    38.4, none over
+IR drop VDD / VSS              1.07% / 1.23%             1.07% / 1.23%
+router markers                 0                         0
+DRC (deck) / LVS               pass / pass               pass / pass
+cell area (um2)                7,251                     7,274
+power (workload, mW)           86.8                      86.9
+============================== ========================= =========================
+
+The repair read +0.3 ps of setup and +1.0 ps of hold on its parasitics, SPEF for unchanged nets and
+estimates for the changed ones. The extraction after the route read -25.3 ps. The remaining setup
+misses are the bank 0 request paths from ``bank_pending[1]``, through a BUFx16f that drives 43 loads
+(65.8 fF). Both hold misses are scan paths into an SI pin. Timing that touches the bank macros rests
+on their typical-only view.
+
+Not checked
+-----------
+
+- No second repair round was run on the ECO's extraction, so the setup and hold misses above stand.
+- The deck ran on 38 of the die's 190 windows.
+- The repair session does not match the eight scan port buffer nets, whose names hold brackets, to
+  the SPEF, so it times them without wires. The final stage renames them.
+- The route sessions of this run passed the marker report's path to the router unexpanded, so the
+  reports went to an empty file named ``$drc_report`` in the working folder, and the marker count
+  came from the router. The script was corrected afterwards, and the stage was not run again.
+- The top was not rebuilt on this slice's views.
+- The IR drop is unchanged and was not worked on here.

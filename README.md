@@ -83,8 +83,11 @@ Open:
   from the registers' mean arrival, miss setup by about 70 ps after global routing, and the core reset
   synchronizer sits on a late leaf (-81.5 ps into the counters' clock gates). A tree balanced to the port
   registers is the next step.
-- An ECO stage on the routed slice (repair on extracted parasitics, a split of the late clock leaf, incremental
-  route) is written but its result is not yet the flow's final database (runs/slice_signoff.rst).
+- The slice's ECO stage (repair on extracted parasitics, split of the wide clock leaves, incremental route) now
+  routes with no marker, and its sign-off run in a build folder of its own met clock slew, port skew and output
+  setup and left setup at -25.3 ps and hold at -2.5 ps (runs/slice_eco.rst). The flow's final stage still takes
+  the routed database by default (`SLICE_FINAL_SOURCE=eco` selects the ECO's), so the figures above are the
+  routed slice's, and the top was not rebuilt on the ECO's views.
 - The slice's IR drop comes from rails in three bank channels fed by one M5 pair each; M5 pairs at the macro row
   ends bring both rails to 0.67% or less in the same analysis, but the grid change is not yet in the flow
   (runs/slice_ir.rst).
