@@ -33,10 +33,10 @@ lib = { slow = "$slice_views/wvac_slice_SS.lib", typical = "$slice_views/wvac_sl
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the 17 chains are stitched by the flow after synthesis, and the RTL ties scan_out low"
+reason = "scan flops and the 17 chains are stitched by the flow after synthesis, and the RTL ties scan_out low. The flow rewires each slice scan_in pin to the end of a top segment, and the slice reads it only while scan_en is 1, so it is held at 0 in the functional comparison"
 
 # UNREAD INPUTS
 [[allow]]
