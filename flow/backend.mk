@@ -63,7 +63,7 @@ $(SLICE_DIR)/5_2_eco.odb: $(SLICE_DIR)/stamps/eco
 # SLICE_FINAL_SOURCE = eco takes the ECO's database to the final stage. The finish script reads
 # 5_route.odb in its block folder, so it then runs in a folder of its own, where that name links to
 # the ECO's database, and its results are moved up.
-SLICE_FINAL_SOURCE ?= route
+SLICE_FINAL_SOURCE ?= eco
 SLICE_FINAL_DB_route := $(SLICE_DIR)/5_route.odb
 SLICE_FINAL_DB_eco := $(SLICE_DIR)/5_2_eco.odb
 SLICE_FINAL_DIR := $(SLICE_DIR)/final_from_$(SLICE_FINAL_SOURCE)

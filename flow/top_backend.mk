@@ -44,7 +44,8 @@ $(TOP_DIR)/slice_placed/views_placed/wvac_slice_FF.lib: $(TOP_DIR)/slice_placed/
 
 # CLOCK TREE
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/clock_tree.tcl \
-    flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/corners.tcl flow/lib/report.tcl FORCE
+    flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/corners.tcl \
+    flow/lib/report.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_backend_openroad,4_cts,flow/wvac/clock_tree.tcl)
@@ -52,7 +53,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 # ROUTING
 # Global route and repair on its parasitics, judged before the detailed route is started.
 $(TOP_DIR)/stamps/route_global: $(TOP_DIR)/4_cts.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/global_route_repair.tcl \
-    flow/lib/corners.tcl flow/wvac/cts.tcl flow/wvac/route.tcl FORCE
+    flow/lib/corners.tcl flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/route.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/stamps/route_global
 	$(call top_backend_openroad,5_1_global_route,flow/lib/global_route_repair.tcl)

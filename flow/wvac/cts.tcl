@@ -4,6 +4,10 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 50
+# The pclk tree's buffer in the spine reached the APB registers over a single 155 um wire, whose
+# 16 registers then missed the clock slew limit of 60 ps at TT by up to 160 ps, so long clock wires
+# are split.
+set clock_max_wire_length 100
 
 # CLOCK GATE CLONES
 # Each clock gate is split by location into ICGx4 clones of at most 32 registers, as in the slice.

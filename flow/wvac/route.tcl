@@ -18,8 +18,21 @@ rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-hold" in $args} {
     lappend args -max_iterations 500 -max_buffer_percent $::hold_buffer_percent
+    flow_repair_timing {*}$args
+    repair_slew_after_hold
+    return
   }
   flow_repair_timing {*}$args
+}
+
+# SLEW AFTER HOLD REPAIR
+# Setup repair removed 24 of design repair's buffers and hold repair added 596 more, which left
+# slews of up to 578 ps at the end of the first global route stage, and the final layout had 149
+# pins over the limit at SS. Design repair is therefore run again after hold repair, with a wider
+# margin for the extracted wires.
+set slew_margin_after_hold 20
+proc repair_slew_after_hold {} {
+  repair_design -slew_margin $::slew_margin_after_hold -cap_margin 10
 }
 
 # ROUTE LIMIT
@@ -29,6 +42,41 @@ rename global_route flow_global_route
 proc global_route {args} {
   if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
     lappend args -congestion_iterations 12 -allow_congestion
+    flow_global_route {*}$args
+    balance_slice_clocks_on_routes
+    return
   }
   flow_global_route {*}$args
+}
+
+# CLOCK BALANCE ON ROUTED WIRES
+# The top's tree came out about 90 ps slower on the global route's parasitics than on the estimate at
+# the tree stage, while the short feed to the slice pins barely moved, so the slices ran early. The
+# port registers, the pair balance and the feed are therefore set again after the first global
+# route, ahead of repair, and the changed nets are routed incrementally.
+proc balance_slice_clocks_on_routes {} {
+  global block_dir
+  source flow/wvac/clock_balance.tcl
+  read_slice_insertion
+  find_slice_clock_pins
+  estimate_parasitics -global_routing
+  report_slice_clocks $block_dir/reports/global_route_slice_clocks_before.txt
+
+  # insert_buffer legalizes each new buffer, which fails in a session whose detailed placer has not
+  # run yet (a division by zero in Opendp::pointOffMacro), so the placement is legalized first.
+  flow_global_route -start_incremental
+  detailed_placement {*}$::detailed_placement_args
+  set ::parasitics_source global_routing
+  balance_port_registers
+  balance_pairs
+  balance_feed [location_of clkbuf_slice_root]
+  adopt_region_cells
+  detailed_placement {*}$::detailed_placement_args
+  flow_global_route -end_incremental
+
+  # The port budgets count from the mean arrival, which the balance moved.
+  read_sdc $::sdc_file
+  source flow/$::block/groups.tcl
+  estimate_parasitics -global_routing
+  report_slice_clocks $block_dir/reports/global_route_slice_clocks.txt
 }
