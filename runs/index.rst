@@ -39,6 +39,7 @@ first routed top               top    final          -111.2    -7,832    -64.1 F
 first routed top               top    sign-off       -111.2    -10,940   -67.5 FF   0         0    7,319       top_first_pass.rst
 slice on the frozen RTL        slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
 ECO, split clock leaves        slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
+ECO layout as final layout     slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

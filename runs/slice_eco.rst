@@ -140,6 +140,18 @@ Not checked
   the SPEF, so it times them without wires. The final stage renames them.
 - The route sessions of this run passed the marker report's path to the router unexpanded, so the
   reports went to an empty file named ``$drc_report`` in the working folder, and the marker count
-  came from the router. The script was corrected afterwards, and the stage was not run again.
-- The top was not rebuilt on this slice's views.
+  came from the router. The script was corrected afterwards.
 - The IR drop is unchanged and was not worked on here.
+
+ECO layout as the slice's final layout
+--------------------------------------
+
+The final stage now takes the ECO's database by default (``SLICE_FINAL_SOURCE ?= eco``, commit
+``754120c``). The stage was run again in the slice's own build folder with the corrected script: the
+first route attempt stopped on pin access (exit code 3) and the second left no marker. The full
+sign-off run of ``signoff/wvac_slice.toml`` (``-j 4 --record``) on that layout gave the same figures
+as the run above and ended in SIGNOFF OPEN with 24 checks passing: clocks now passes (port skew
+38.4 ps, clock slew 46.2 ps at TT), and slack (setup -25.3 ps on 19 endpoints, hold -2.5 ps on 2),
+electrical (5 pins, 0.331 ns) and ir (1.07% and 1.23%) stay open in signoff/pending. The deck again
+ran on sampled windows. The top's second pass was built on this layout's views
+(runs/top_second_pass.rst).
