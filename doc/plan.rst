@@ -416,6 +416,11 @@ The slices route signals to M6 and carry their supply pins on M6 straps. The top
 and joins the slices' M6 straps from M7. The top's supply pins are its M9 straps. The slice's grid is sized for
 7 mV at 47 mA, and the top's for 14 mV at 237 mA, with each slice counted at the power of its own run.
 
+A slice's current reaches the top's grid along its M6 pin straps, which are 0.288 um wide. With M7 straps every
+10.8 um and M8 straps every 21.6 um, as in the spine, the first routed top dropped 5.65% on VDD, more than half
+of it in those M6 runs and most of the rest on M7 and M8. Over the slices the top's M7 straps therefore stand at
+2.16 um, and its M8 straps, which carry no signal, at 5.4 um over the whole die (runs/top_second_pass.rst).
+
 Threshold voltages and routing layers
 -------------------------------------
 
@@ -440,6 +445,12 @@ clock pins and to its own registers, and is balanced to the slices' own insertio
 from the mean clock arrival at the port registers, so the west and east port registers must lie close to that
 mean even though they are 400 um apart. Flat timing across both levels, with extracted parasitics, checks the
 balance.
+
+The tree builder serves the top's registers only. The slice pins get a feed of their own, a buffer for each pair
+and one beside each pin, whose delay chain sets the pins' lead over the top's mean arrival to the slice's
+insertion delay. Each clock gate or ungated leaf above a port register is then set within 20 ps of the mean, by
+delay buffers ahead of an early one or by moving a late one to an earlier tree net nearby. Both are set once on
+the tree's estimated wires and again on the global route's, because the routed tree came out about 90 ps slower.
 
 
 Sizing

@@ -40,10 +40,13 @@ first routed top               top    sign-off       -111.2    -10,940   -67.5 F
 slice on the frozen RTL        slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
 ECO, split clock leaves        slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
 ECO layout as final layout     slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
+clock balance, grid 2.16 um    top    clock tree     -22.6     --        -10.8 FF   --        --   --          top_second_pass.rst
+clock balance, grid 2.16 um    top    global route   -16.6     -125      -28.7 FF   0         --   --          top_second_pass.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in
-both. In the slice's first pass the detailed route was stopped in its third iteration (3,553 violations after
+both. The top's second pass stopped in its detailed route when its machine was shut down; its clock-tree
+row's hold is the fragment inputs' worst. In the slice's first pass the detailed route was stopped in its third iteration (3,553 violations after
 the second) and no routed database was kept; the second pass routed with no marker left. The sign-off row's
 figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area.
 

@@ -14,10 +14,12 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the frozen RTL of commit `4a80365`. The slice's layout comes from the flow of
-commit `f2226f2` (runs/slice_clock_tree.rst, runs/slice_signoff.rst); its own RTL files are unchanged since, and
-its synthesized netlist is identical on the frozen RTL. The top's layout comes from the flow of commit `10300e3`
-(runs/top_port_buffers.rst, runs/top_first_pass.rst). The sign-off figures of both levels come from full runs on
+Every figure below was made on the frozen RTL of commit `4a80365`. The slice's figures come from its ECO layout,
+the flow of commit `420444c` (runs/slice_eco.rst), except its cell count and IR drop, which come from the routed
+layout of the flow of commit `f2226f2` (runs/slice_signoff.rst). The top's figures come from its first pass, the
+flow of commit `10300e3` on the routed slice's views (runs/top_port_buffers.rst, runs/top_first_pass.rst). Its
+second pass, on the ECO layout's views with the flow of commit `754120c`, stopped in its detailed route
+(runs/top_second_pass.rst), and only its grid analysis is quoted below. The sign-off figures of both levels come from full runs on
 the frozen RTL. The design is not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is.
 Both levels have a GDS and a full run in both modes; every miss is listed in signoff/pending.
 
@@ -33,13 +35,13 @@ Both levels have a GDS and a full run in both modes; every miss is listed in sig
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -31.7 ps, 130 endpoints | runs/slice_signoff.rst |
-| slice hold at FF, extracted | no miss | -10.9 ps, 6 endpoints | runs/slice_signoff.rst |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +50.1 / +66.4 ps (flow, extracted) | runs/slice_signoff.rst |
+| slice setup at SS, 889 ps, extracted | no miss | -25.3 ps, 19 endpoints (after the ECO stage's repair) | runs/slice_eco.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | -2.5 ps, 2 scan shift endpoints | runs/slice_eco.rst, slice sign-off |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +60.8 / +66.6 ps (flow, extracted, ECO layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 1.07%, VSS 1.23% (estimate, 2 mW a macro) | runs/slice_signoff.rst |
-| top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate) | runs/top_first_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 51.1 ps on 5 of 1,346; 107 ps on 20 of 7,191 pins | runs/slice_signoff.rst |
+| top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate, first pass); 1.23% and 1.02% in an analysis of the first pass's layout with the second pass's grid, not a sign-off figure | runs/top_first_pass.rst, runs/top_second_pass.rst |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 38.4 ps; 46.2 ps (both met) | runs/slice_eco.rst, slice sign-off |
 | top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
 | top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
 | top global-route overflow | none | 0 | runs/top_first_pass.rst |
@@ -71,23 +73,22 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run ends in SIGNOFF OPEN with 23 checks passing and its misses
-  (setup -31.7 ps, hold -10.9 ps, 27 slew pins, clock slew and port skew on one leaf, IR drop 1.07% and 1.23%)
-  in signoff/pending. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
+- Neither level is signed off. The slice's full run on its ECO layout ends in SIGNOFF OPEN with 24 checks
+  passing and its misses (setup -25.3 ps on 19 endpoints, hold -2.5 ps on 2 scan shift endpoints, 5 slew pins,
+  IR drop 1.07% and 1.23%) in signoff/pending. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
   among them, and fails slack (setup -111.2 ps,
   hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew 83.1 ps, clock slew 220.6 ps), ir (5.65%
-  and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses on the
-  16 slice scan inputs that the flow rewires are the command's: its [[inserted]] entry takes only the top's ports.
-  The scan shift simulation of every chain stands in for them.
-- The top's clock tree spreads its registers over about 180 ps at SS. The fragment inputs, whose budget counts
-  from the registers' mean arrival, miss setup by about 70 ps after global routing, and the core reset
-  synchronizer sits on a late leaf (-81.5 ps into the counters' clock gates). A tree balanced to the port
-  registers is the next step.
-- The slice's ECO stage (repair on extracted parasitics, split of the wide clock leaves, incremental route) now
-  routes with no marker, and its sign-off run in a build folder of its own met clock slew, port skew and output
-  setup and left setup at -25.3 ps and hold at -2.5 ps (runs/slice_eco.rst). The flow's final stage still takes
-  the routed database by default (`SLICE_FINAL_SOURCE=eco` selects the ECO's), so the figures above are the
-  routed slice's, and the top was not rebuilt on the ECO's views.
+  and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses came from the 16 slice scan inputs that
+  the flow rewires; with those pins held at 0 in the functional comparison ([[inserted]] hold, since its ports
+  entry takes only the top's ports), equiv passed 7 of 7 items and rtl proved all 10,550 registers in runs of
+  those two checks alone on the first pass's netlist (commit `31a121a`).
+- The top's second pass (runs/top_second_pass.rst) balances the port registers' clocks and the slice feed
+  again on the global route's wires and puts M7 straps at 2.16 um over the slices. At global route it gave
+  setup -16.6 ps at SS and register skew 128.7 ps (first pass -81.5 ps and 180 ps), but the fragment inputs'
+  hold at FF stayed at -28.7 ps, since the balance is set at SS only. Its detailed route was cut off with its
+  machine, so it has no GDS or sign-off run yet; the whole build is being run again from the committed files.
+- The slice's final stage takes the ECO stage's database (repair on extracted parasitics, split of the wide
+  clock leaves, incremental route); the routed database stays selectable with `SLICE_FINAL_SOURCE=route`.
 - The slice's IR drop comes from rails in three bank channels fed by one M5 pair each; M5 pairs at the macro row
   ends bring both rails to 0.67% or less in the same analysis, but the grid change is not yet in the flow
   (runs/slice_ir.rst).
