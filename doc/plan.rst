@@ -416,6 +416,11 @@ The slices route signals to M6 and carry their supply pins on M6 straps. The top
 and joins the slices' M6 straps from M7. The top's supply pins are its M9 straps. The slice's grid is sized for
 7 mV at 47 mA, and the top's for 14 mV at 237 mA, with each slice counted at the power of its own run.
 
+In the slice, the rows between two bank macros are fed only where an M5 pair of the core grid crosses them, and
+the core pairs stand every 5.4 um. Where a row ends at a macro farther from the nearest core pair than from a
+position half a pitch off, the slice's grid script adds a pair there, eight pairs on this floorplan, so that no
+rail runs more than about 2.7 um to a dead end at a macro (runs/slice_ir.rst).
+
 A slice's current reaches the top's grid along its M6 pin straps, which are 0.288 um wide. With M7 straps every
 10.8 um and M8 straps every 21.6 um, as in the spine, the first routed top dropped 5.65% on VDD, more than half
 of it in those M6 runs and most of the rest on M7 and M8. Over the slices the top's M7 straps therefore stand at

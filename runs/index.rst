@@ -42,6 +42,10 @@ ECO, split clock leaves        slice  sign-off       -25.3     -158      -2.5 FF
 ECO layout as final layout     slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
 clock balance, grid 2.16 um    top    clock tree     -22.6     --        -10.8 FF   --        --   --          top_second_pass.rst
 clock balance, grid 2.16 um    top    global route   -16.6     -125      -28.7 FF   0         --   --          top_second_pass.rst
+rebuild on a new machine       slice  final          -25.3     -176      -2.5 FF    0         0    --          slice_eco.rst
+M5 pairs at row ends           slice  global route   -7.2      -35       +0.2 FF    0         --   --          slice_eco.rst
+ECO round 2, grid 5.4 um       slice  final          -41.3     -256      -1.8 FF    0         0    --          slice_eco.rst
+ECO round 2, row-end pairs     slice  sign-off       -0.4      -0.5      +2.6 FF    0         0    7,273       slice_eco.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

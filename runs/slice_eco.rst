@@ -155,3 +155,54 @@ as the run above and ended in SIGNOFF OPEN with 24 checks passing: clocks now pa
 electrical (5 pins, 0.331 ns) and ir (1.07% and 1.23%) stay open in signoff/pending. The deck again
 ran on sampled windows. The top's second pass was built on this layout's views
 (runs/top_second_pass.rst).
+
+Second ECO round and the grid at the row ends
+---------------------------------------------
+
+On a new machine the slice was built again from the RTL with the committed flow. On the old grid the
+rebuild gave the same figures as before at every stage that was compared: global route -12.9 ps
+setup at SS (TNS -56) and +2.7 ps hold at FF after repair, and after the ECO -25.3 ps setup and
+-2.5 ps hold at FF in the flow's final report, with the headroom at +60.8 and +66.6 ps.
+
+The same build with the M5 pairs at the channel row ends (runs/slice_ir.rst) gave:
+
+====================================  ==============  ==============
+flow's report (SS setup, FF hold)     grid 5.4 um     pairs at ends
+====================================  ==============  ==============
+global route, after repair            -12.9 / +2.7    -7.2 / +0.2
+ECO round 1, before repair            -31.7 / -11.8   -32.3 / -2.1
+ECO round 1, after repair             +0.3 / +1.0     +0.2 / +1.6
+ECO round 1, routed and extracted     -25.3 / -2.5    -43.1 / -13.5
+ECO round 2, after repair             0.0 / -1.6      +0.1 / +2.4
+ECO round 2, routed and extracted     -41.3 / -1.8    -0.3 / +2.8
+====================================  ==============  ==============
+
+In each round the repair reaches about zero on its own parasitics, and the incremental route, which
+gives the new and resized cells real wires, takes back up to 45 ps, by a different amount in each
+build. The stage therefore runs a second round (``ECO_ROUND=2`` in ``flow/lib/eco.tcl``, database
+``5_3_eco.odb``), which reads the first round's routed database on an extraction of its own, and the
+final stage takes its database. The second round on the new grid inserted one buffer, one clone and
+22 hold buffers and swapped 18 cells' threshold voltage; its route went from 256 violations to none
+in four passes. The round took 11 minutes. On the old grid the second round ended worse than the
+first, so it is no sure gain, and a third round or a repair with margin may be needed on another
+build.
+
+The full sign-off run of ``signoff/wvac_slice.toml`` on the new grid's final layout (``-j 8``, 14
+minutes) failed only where the pending rows for hold and ir no longer matched a miss. With those rows
+taken out, the run again (``-j 8 --record``) ended in SIGNOFF OPEN with 25 checks passing, among them
+DRC on sampled windows, LVS, routing, equivalence, clocks (port skew 37.4 ps, clock slew 56.7 ps at
+TT) and ir (0.67% and 0.64%). Setup missed by 0.4 ps on 2 endpoints, both on one input path::
+
+    fail setup/func/SS: -0.000412 ns (at least 0), vec_word[233] to in_word[233]$_DFF_P_/D; 2 of 15327 endpoints miss, by 0.000481 ns in all
+    fail slew/func/FF: 3 pins over; worst _41089_/B 0.3215 ns (at most 0.32), _41025_/B 0.3215 ns (at most 0.32)
+
+Hold passed at every corner (+2.6 ps at FF). The setup and slew rows of signoff/pending state these
+figures.
+
+Weakness found
+--------------
+
+The second round's repair reported ``0 nets lost their wires to the ECO`` although it inserted 24
+cells, so the nets whose pins changed kept their old wires into the route. The router still ended
+with no marker, and the sign-off's LVS and routing checks passed on the result, but why the nets'
+signatures did not differ in that round was not found.

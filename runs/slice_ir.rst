@@ -4,8 +4,8 @@ Slice: static IR drop beside the bank macros
 The first routed slice failed the sign-off's ``ir`` check at 1.07% on VDD and 1.23% on VSS, against
 the slice's 1% share, both at ``clkbuf_macro_2`` (66.64, 26.73 um) in bank 1. The drop comes from
 rails that end far from any M5 strap in the rows between the bank macros. A change to
-``flow/wvac_slice/pdn.tcl``, not yet in the flow, brings both rails to 0.67% or less in the same
-analysis.
+``flow/wvac_slice/pdn.tcl`` brought both rails to 0.67% or less in the same analysis, and in the
+sign-off run of the slice built with it.
 
 Method
 ------
@@ -88,14 +88,35 @@ g_bank[3] buffer B for VSS), whose figures no change of the core grid alters. Ab
 each macro through 72 V4 vias from the bank grid's M5 straps, and those straps reach M6 through 24
 V5 vias. The V5 vias carry up to 0.85 mA each and take the larger part of the macro's 4.7 mV.
 
+The change in the flow
+----------------------
+
+The rule is now part of ``flow/wvac_slice/pdn.tcl``. It reads the lowest row's segments after the
+taps are placed and adds one M5 pair, with the core pairs' width, spacing and vias, for each row end
+that qualifies. On this floorplan it adds the eight pairs listed above::
+
+    [INFO FLW-0130] M5 pair at a channel row end, 24.600 um from the core's west edge
+    ...
+    [INFO FLW-0130] M5 pair at a channel row end, 181.200 um from the core's west edge
+
+The slice was built again from the RTL with it. Its global route had no overflow (routing usage
+40.62% against 40.29% on the old grid) and its detailed route and both ECO rounds ended with no
+marker (runs/slice_eco.rst). The full sign-off run of ``signoff/wvac_slice.toml`` on the final
+layout measured the drop with its own analysis:
+
+::
+
+    pass drop/VDD: 0.66586 % (at most 1), 4.66 mV at g_bank[1].u_bank.u_buffer_b.u_macro (80.644, 15)
+    pass drop/VSS: 0.636 % (at most 1), 4.45 mV at g_bank[3].u_bank.u_buffer_b.u_macro (173.524, 15)
+
+The worst points are on the macros, as the analysis above foresaw. The figures rest on the macros'
+typical-only model and the 2 mW estimate and are estimates.
+
 Not checked
 -----------
 
-- The sign-off's figure on the new grid has not been measured. The slice has not been rebuilt with
-  the change.
-- The effect on routing is not known. The change adds 2,760 V2 to V4 stacks on the rails and eight
-  M5 pair columns, which end under the M5 pins of the north edge as the core columns do. DRC on
-  the added pairs was not run either. They use the same stripe and via rules as the core pairs.
+- The deck ran on sampled windows (38 of 190), as in every slice run, so DRC on all added pairs was
+  not run; the windows it did run passed.
 - The V5 cuts are 0.288 um bars, which the technology counts as eight cuts. The solver appears to
   count each bar as one cut, so the macro figures are probably pessimistic.
 - The figures scale with the macros' 8.19 mW, which is 6.19 mW from their Liberty plus the 2 mW

@@ -6,16 +6,29 @@ if {$step ni {extract repair route}} {
   utl::error FLW 127 "ECO_STEP is extract, repair or route, not $step"
 }
 
+# ROUNDS
+# Round 1 repairs the routed database 5_route.odb into 5_2_eco.odb. The incremental route of a
+# round gives its new and moved cells real wires, which costs some of the repair's slack, so round
+# N reads the database of round N-1 and writes 5_<N+1>_eco.odb. Each round's files carry its number
+# after the first.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![string is integer -strict $round] || $round < 1} {
+  utl::error FLW 131 "ECO_ROUND is a round number from 1 on, not $round"
+}
+set eco_input [expr {$round == 1 ? "5_route" : "5_${round}_eco"}]
+set eco_output "5_[expr {$round + 1}]_eco"
+set eco_suffix [expr {$round == 1 ? "" : $round}]
+
 # EXTRACTED PARASITICS
 # Extraction orders every net's wire again in the database it reads and drops the router's patches.
 # The router then sees shorts, spacing and min-area errors on nets that the ECO never touched
 # (2.4 million markers after its first pass over the unchanged slice), so the extraction runs in a
 # session of its own and the repair reads its SPEF.
 if {$step eq "extract"} {
-  read_db $block_dir/5_route.odb
+  read_db $block_dir/$eco_input.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $block_dir/5_route.spef
+  write_spef $block_dir/$eco_input.spef
   exit
 }
 
@@ -25,9 +38,9 @@ if {$step eq "extract"} {
 # as well, and the route is run again in a new session: the session ends with code 3, and the nets
 # are listed in eco_reroute.txt.
 if {$step eq "route"} {
-  read_db $block_dir/5_2_eco_placed.odb
+  read_db $block_dir/${eco_output}_placed.odb
   set design [ord::get_db_block]
-  set reroute_file $block_dir/reports/eco_reroute.txt
+  set reroute_file $block_dir/reports/eco${eco_suffix}_reroute.txt
   if {[file exists $reroute_file]} {
     foreach name [split [string trim [exec cat $reroute_file]] "\n"] {
       set net [$design findNet $name]
@@ -41,7 +54,7 @@ if {$step eq "route"} {
     utl::info FLW 129 "[llength [split [string trim [exec cat $reroute_file]] "\n"]] unchanged nets lost their wires to pin access"
   }
 
-  set drc_report $block_dir/reports/eco_drc.rpt
+  set drc_report $block_dir/reports/eco${eco_suffix}_drc.rpt
   set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
   if {[catch {tee -variable route_log $route} message]} {
     set nets {}
@@ -61,7 +74,7 @@ if {$step eq "route"} {
     utl::warn FLW 126 "pin access stopped the route on [join $nets {, }]"
     exit 3
   }
-  write_db $block_dir/5_2_eco.odb
+  write_db $block_dir/$eco_output.odb
 
   set markers [drt::detailed_route_num_drvs]
   if {$markers > 0} {
@@ -73,7 +86,7 @@ if {$step eq "route"} {
 }
 
 # REPAIR
-read_db $block_dir/5_route.odb
+read_db $block_dir/$eco_input.odb
 set design [ord::get_db_block]
 set dbu [$design getDbUnitsPerMicron]
 read_corner_libraries $corners
@@ -84,12 +97,12 @@ set_dont_use $dont_use_cells
 
 set_parasitics_model
 foreach corner $corners {
-  read_spef -corner $corner $block_dir/5_route.spef
+  read_spef -corner $corner $block_dir/$eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source flow/$block/groups.tcl
-report_corner_slack $block_dir/reports/eco_before.txt $corners
+report_corner_slack $block_dir/reports/eco${eco_suffix}_before.txt $corners
 
 # UNCHANGED CELLS AND NETS
 # Only new and resized cells may move: every other cell is locked around the legalization, so the
@@ -262,7 +275,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -verbose
 unset_path_exceptions -to $headroom_endpoints
 source flow/$block/groups.tcl
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -verbose
-report_corner_slack $block_dir/reports/eco_repaired.txt $corners
+report_corner_slack $block_dir/reports/eco${eco_suffix}_repaired.txt $corners
 
 # LEGALIZATION
 set locked {}
@@ -292,4 +305,4 @@ foreach net [$design getNets] {
 }
 utl::info FLW 122 "$changed nets lost their wires to the ECO"
 global_route -end_incremental
-write_db $block_dir/5_2_eco_placed.odb
+write_db $block_dir/${eco_output}_placed.odb

@@ -14,9 +14,10 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the frozen RTL of commit `4a80365`. The slice's figures come from its ECO layout,
-the flow of commit `420444c` (runs/slice_eco.rst), except its cell count and IR drop, which come from the routed
-layout of the flow of commit `f2226f2` (runs/slice_signoff.rst). The top's figures come from its first pass, the
+Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR and clock figures come from its
+final layout after two ECO rounds with M5 pairs at the bank channels' row ends, the flow of the commit that
+records them (runs/slice_eco.rst, runs/slice_ir.rst); the layout target rows come from the earlier final layouts
+of the flows of commits `f2226f2` (slice) and `10300e3` (top). The top's figures come from its first pass, the
 flow of commit `10300e3` on the routed slice's views (runs/top_port_buffers.rst, runs/top_first_pass.rst). Its
 second pass, on the ECO layout's views with the flow of commit `754120c`, stopped in its detailed route
 (runs/top_second_pass.rst), and only its grid analysis is quoted below. The sign-off figures of both levels come from full runs on
@@ -35,13 +36,13 @@ Both levels have a GDS and a full run in both modes; every miss is listed in sig
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -25.3 ps, 19 endpoints (after the ECO stage's repair) | runs/slice_eco.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | -2.5 ps, 2 scan shift endpoints | runs/slice_eco.rst, slice sign-off |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +60.8 / +66.6 ps (flow, extracted, ECO layout) | flow's final report |
+| slice setup at SS, 889 ps, extracted | no miss | -0.4 ps, 2 endpoints on one input path (after two ECO rounds) | runs/slice_eco.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | +2.6 ps (met) | runs/slice_eco.rst, slice sign-off |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +60.9 / +77.3 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
-| slice static IR drop | 1% (the slice's share of 3%) | VDD 1.07%, VSS 1.23% (estimate, 2 mW a macro) | runs/slice_signoff.rst |
+| slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | runs/slice_ir.rst, slice sign-off |
 | top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate, first pass); 1.23% and 1.02% in an analysis of the first pass's layout with the second pass's grid, not a sign-off figure | runs/top_first_pass.rst, runs/top_second_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 38.4 ps; 46.2 ps (both met) | runs/slice_eco.rst, slice sign-off |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 37.4 ps; 56.7 ps (both met) | runs/slice_eco.rst, slice sign-off |
 | top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
 | top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
 | top global-route overflow | none | 0 | runs/top_first_pass.rst |
@@ -73,9 +74,9 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its ECO layout ends in SIGNOFF OPEN with 24 checks
-  passing and its misses (setup -25.3 ps on 19 endpoints, hold -2.5 ps on 2 scan shift endpoints, 5 slew pins,
-  IR drop 1.07% and 1.23%) in signoff/pending. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
+- Neither level is signed off. The slice's full run on its final layout ends in SIGNOFF OPEN with
+  25 checks passing and two misses in signoff/pending: setup -0.4 ps on 2 endpoints of one input path, and
+  3 data pins at 0.3215 ns against 0.32 ns at FF. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
   among them, and fails slack (setup -111.2 ps,
   hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew 83.1 ps, clock slew 220.6 ps), ir (5.65%
   and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses came from the 16 slice scan inputs that
@@ -86,12 +87,14 @@ Open:
   again on the global route's wires and puts M7 straps at 2.16 um over the slices. At global route it gave
   setup -16.6 ps at SS and register skew 128.7 ps (first pass -81.5 ps and 180 ps), but the fragment inputs'
   hold at FF stayed at -28.7 ps, since the balance is set at SS only. Its detailed route was cut off with its
-  machine, so it has no GDS or sign-off run yet; the whole build is being run again from the committed files.
-- The slice's final stage takes the ECO stage's database (repair on extracted parasitics, split of the wide
-  clock leaves, incremental route); the routed database stays selectable with `SLICE_FINAL_SOURCE=route`.
-- The slice's IR drop comes from rails in three bank channels fed by one M5 pair each; M5 pairs at the macro row
-  ends bring both rails to 0.67% or less in the same analysis, but the grid change is not yet in the flow
-  (runs/slice_ir.rst).
+  machine, so it has no GDS or sign-off run. The slice has since changed (new grid, second ECO round), so the
+  top is to be built again on the new slice's views.
+- The slice's final stage takes the second ECO round's database (each round repairs on extracted parasitics
+  and routes the changes incrementally; the first also splits the wide clock leaves); the routed database stays
+  selectable with `SLICE_FINAL_SOURCE=route`. The incremental route takes back up to 45 ps of the repair's setup,
+  by a different amount in each build: on the old grid the second round ended at -41.3 ps, worse than the first.
+  The second round's repair also reported no changed net although it inserted 24 cells; LVS and the routing
+  check passed on the result, and the cause is not known (runs/slice_eco.rst).
 - Both levels are near twice the specification's size estimates (see the plan's sizing section). The locked cell
   limits are twice the estimates and allow both; signoff/pending lists the difference.
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
