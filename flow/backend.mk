@@ -40,42 +40,43 @@ $(SLICE_DIR)/stamps/route: $(SLICE_DIR)/5_1_global_route.odb $(wvac_slice_COMMON
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 	$(call backend_openroad,5_route,flow/lib/route.tcl)
 
-# ECO
+# POST-ROUTE REPAIR
 # Repair on the routed slice's extracted parasitics, then an incremental detailed route. The
 # extraction has a session of its own, because it rewrites the wires of the database it reads. A
 # route session that ends with code 3 has listed nets to reroute and is run again, twice at most.
 # The incremental route gives the new and moved cells real wires and costs some of the repair's
 # slack, so a second round repairs the first round's routed database on its own extraction.
-ECO_INPUTS := $(wvac_slice_COMMON) flow/lib/eco.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl
-$(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/5_route.odb $(ECO_INPUTS) FORCE
+REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
+  flow/wvac_slice/repair.tcl
+$(SLICE_DIR)/stamps/repair: $(SLICE_DIR)/5_route.odb $(REPAIR_INPUTS) FORCE
 	$(backend_stamp)
-$(SLICE_DIR)/stamps/eco2: $(SLICE_DIR)/5_2_eco.odb $(ECO_INPUTS) FORCE
+$(SLICE_DIR)/stamps/repair2: $(SLICE_DIR)/5_2_repair.odb $(REPAIR_INPUTS) FORCE
 	$(backend_stamp)
-$(SLICE_DIR)/5_2_eco.odb: ECO_ROUND := 1
-$(SLICE_DIR)/5_2_eco.odb: $(SLICE_DIR)/stamps/eco
-$(SLICE_DIR)/5_3_eco.odb: ECO_ROUND := 2
-$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/stamps/eco2
-$(SLICE_DIR)/5_2_eco.odb $(SLICE_DIR)/5_3_eco.odb:
-	$(call backend_openroad,$(basename $(@F))_extract,flow/lib/eco.tcl,ECO_STEP=extract ECO_ROUND=$(ECO_ROUND))
-	$(call backend_openroad,$(basename $(@F))_repair,flow/lib/eco.tcl,ECO_STEP=repair ECO_ROUND=$(ECO_ROUND))
-	@rm -f $(SLICE_DIR)/reports/eco$(filter-out 1,$(ECO_ROUND))_reroute.txt
+$(SLICE_DIR)/5_2_repair.odb: REPAIR_ROUND := 1
+$(SLICE_DIR)/5_2_repair.odb: $(SLICE_DIR)/stamps/repair
+$(SLICE_DIR)/5_3_repair.odb: REPAIR_ROUND := 2
+$(SLICE_DIR)/5_3_repair.odb: $(SLICE_DIR)/stamps/repair2
+$(SLICE_DIR)/5_2_repair.odb $(SLICE_DIR)/5_3_repair.odb:
+	$(call backend_openroad,$(basename $(@F))_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=$(REPAIR_ROUND))
+	$(call backend_openroad,$(basename $(@F))_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=$(REPAIR_ROUND))
+	@rm -f $(SLICE_DIR)/reports/repair$(filter-out 1,$(REPAIR_ROUND))_reroute.txt
 	@for attempt in 1 2 3; do \
-	  echo "ECO round $(ECO_ROUND) route, attempt $$attempt"; \
-	  status=0; $(SLICE_BACKEND_ENV) ECO_STEP=route ECO_ROUND=$(ECO_ROUND) $(TIME) -o $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.time \
-	    $(BACKEND_OPENROAD) flow/lib/eco.tcl > $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log 2>&1 || status=$$?; \
+	  echo "post-route repair round $(REPAIR_ROUND) route, attempt $$attempt"; \
+	  status=0; $(SLICE_BACKEND_ENV) REPAIR_STEP=route REPAIR_ROUND=$(REPAIR_ROUND) $(TIME) -o $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.time \
+	    $(BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
 	  [ $$status -eq 3 ] || { tail -20 $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log; exit 1; }; \
-	done; echo "the ECO route still stopped on pin access after three attempts"; exit 1
+	done; echo "the post-route repair's route still stopped on pin access after three attempts"; exit 1
 
 # FILL, FINAL DATABASE AND GDS
-# SLICE_FINAL_SOURCE = eco takes the second ECO round's database to the final stage. The finish script reads
-# 5_route.odb in its block folder, so it then runs in a folder of its own, where that name links to
-# the ECO's database, and its results are moved up.
-SLICE_FINAL_SOURCE ?= eco
+# SLICE_FINAL_SOURCE = repair takes the second post-route repair round's database to the final stage. The finish
+# script reads 5_route.odb in its block folder, so it then runs in a folder of its own, where that name links to
+# the repaired database, and its results are moved up.
+SLICE_FINAL_SOURCE ?= repair
 SLICE_FINAL_DB_route := $(SLICE_DIR)/5_route.odb
-SLICE_FINAL_DB_eco := $(SLICE_DIR)/5_3_eco.odb
+SLICE_FINAL_DB_repair := $(SLICE_DIR)/5_3_repair.odb
 SLICE_FINAL_DIR := $(SLICE_DIR)/final_from_$(SLICE_FINAL_SOURCE)
-$(if $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)),,$(error SLICE_FINAL_SOURCE must be route or eco, not $(SLICE_FINAL_SOURCE)))
+$(if $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)),,$(error SLICE_FINAL_SOURCE must be route or repair, not $(SLICE_FINAL_SOURCE)))
 
 $(SLICE_DIR)/stamps/final: $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)) $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl FORCE
 	$(backend_stamp)
@@ -113,10 +114,10 @@ runs/wvac_slice_route.png: $(SLICE_DIR)/6_final.odb flow/lib/image.py flow/lib/i
 	$(call backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
 	$(SLICE_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(SLICE_DIR)/logs/image_route.log 2>&1
 
-.PHONY: wvac_slice-cts wvac_slice-global_route wvac_slice-route wvac_slice-eco wvac_slice-final wvac_slice-final-views
+.PHONY: wvac_slice-cts wvac_slice-global_route wvac_slice-route wvac_slice-repair wvac_slice-final wvac_slice-final-views
 wvac_slice-cts: $(SLICE_DIR)/4_cts.odb
 wvac_slice-global_route: $(SLICE_DIR)/5_1_global_route.odb
 wvac_slice-route: $(SLICE_DIR)/5_route.odb
-wvac_slice-eco: $(SLICE_DIR)/5_3_eco.odb
+wvac_slice-repair: $(SLICE_DIR)/5_3_repair.odb
 wvac_slice-final-views: $(SLICE_FINAL_VIEWS)
 wvac_slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v wvac_slice-final-views

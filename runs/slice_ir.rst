@@ -100,8 +100,8 @@ that qualifies. On this floorplan it adds the eight pairs listed above::
     [INFO FLW-0130] M5 pair at a channel row end, 181.200 um from the core's west edge
 
 The slice was built again from the RTL with it. Its global route had no overflow (routing usage
-40.62% against 40.29% on the old grid) and its detailed route and both ECO rounds ended with no
-marker (runs/slice_eco.rst). The full sign-off run of ``signoff/wvac_slice.toml`` on the final
+40.62% against 40.29% on the old grid) and its detailed route and both post-route repair rounds ended with no
+marker (runs/slice_post_route_repair.rst). The full sign-off run of ``signoff/wvac_slice.toml`` on the final
 layout measured the drop with its own analysis:
 
 ::

@@ -57,7 +57,7 @@ Diagnosis
 ---------
 
 - Setup, output setup, hold and data slew are small misses left by repair on global-route
-  parasitics. They call for an ECO stage on the routed database (repair on the extracted
+  parasitics. They call for a post-route repair stage on the routed database (repair on the extracted
   parasitics, then an incremental route), which was not written in this pass.
 - The clock slew and port skew misses sit on one leaf of the ungated tree, a BUFx8 whose sinks
   spread from x = 48 to 139 um along the macros (clear_address, drain_select, drain_beat_q and the
@@ -87,11 +87,11 @@ cell area (um2)                --                 7,251
 Timing that touches the bank macros rests on their typical-only view and is an estimate, and so
 are the IR drop and the power, which take 2 mW for each macro.
 
-ECO stage, first run
+Post-route repair, first run
 --------------------
 
-An ECO stage on the routed database was written to mend the small misses (``make wvac_slice-eco``,
-``flow/lib/eco.tcl``): it extracts the routed slice, repairs slew, setup (with the merge and bank
+A post-route repair stage on the routed database was written to mend the small misses (``make wvac_slice-repair``,
+``flow/lib/post_route_repair.tcl``): it extracts the routed slice, repairs slew, setup (with the merge and bank
 loop headroom) and hold on those parasitics, legalizes with every unchanged cell locked, takes the
 wires off each net whose pins changed or moved, and routes again. The repair did what was asked::
 

@@ -1,8 +1,8 @@
-Top second pass: clock balance, grid over the slices, ECO'd slice
+Top second pass: clock balance, grid over the slices, slice after post-route repair
 =================================================================
 
-The top was built again from its floorplan on the views of the slice's ECO layout (the slice's final
-stage now takes the ECO's database by default, runs/slice_eco.rst), with three changes called for by
+The top was built again from its floorplan on the views of the slice's repaired layout (the slice's final
+stage now takes the repaired database by default, runs/slice_post_route_repair.rst), with three changes called for by
 the first pass (runs/top_first_pass.rst): a finer grid over the slices, a balance of the port
 registers' clocks, and the slice feed set again on the global route's wires. The placement stages
 ran at make's 8 threads and the back end at 4. The flow is that of commit ``754120c``.

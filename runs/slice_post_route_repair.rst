@@ -1,17 +1,21 @@
-Slice: ECO stage on the routed slice
-====================================
+Slice: post-route repair on the routed slice
+============================================
 
-The ECO stage (``make wvac_slice-eco``, ``flow/lib/eco.tcl``, 6 threads) takes the routed slice of the
+The stage was called the ECO stage in the runs below (files ``eco.tcl``, ``5_2_eco.odb``, make target
+``wvac_slice-eco``). It was renamed so that ECO means only the change of the compare rule, and its
+names are given here as they are now.
+
+The post-route repair stage (``make wvac_slice-repair``, ``flow/lib/post_route_repair.tcl``, 6 threads) takes the routed slice of the
 first sign-off run, repairs it on its extracted parasitics, splits the wide leaves of the ungated
 clock tree, and routes the changes incrementally. Its database was taken through the final stage
-with ``make wvac_slice-final SLICE_FINAL_SOURCE=eco`` and signed off in full
+with ``make wvac_slice-final SLICE_FINAL_SOURCE=repair`` and signed off in full
 (``signoff run -j 4``, about 40 minutes), in a build folder of its own. The default final stage
 still takes the routed database.
 
 Cause of the route violations
 -----------------------------
 
-The first ECO run extracted the slice in the same session that later routed it. Extraction orders
+The first post-route repair run extracted the slice in the same session that later routed it. Extraction orders
 every net's wire again in the database it reads and drops the router's patches, and the rewritten
 wires are not the routed ones. A DEF of the routed slice written before and after
 ``extract_parasitics`` differs on every routed net::
@@ -25,7 +29,7 @@ The router's own check of a 20 by 20 um window found 5 markers in the slice as r
 after the extraction alone: at least 10,000 shorts (many to VDD and VSS), 8,969 min-area, 2,793
 spacing and about 3,200 end-of-line errors, mostly on M2 and M3. Started on the unchanged slice
 after an extraction, the router reported 948,930 violations at 30% of its first pass (the failed
-ECO run had 912,630 there) and 2,418,869 at its end, and then crashed in its connectivity check on
+repair run had 912,630 there) and 2,418,869 at its end, and then crashed in its connectivity check on
 zero-length segments. The M4 tracks moved by half a pitch, the routing layers (M2 to M6, guides on
 M1 to M6 only) and the router's options were as in the route stage, and the database held no filler
 cell and no fill.
@@ -34,7 +38,7 @@ The extraction now has a session of its own, which writes the SPEF and exits. Th
 reads it for both corners, and the router works in a third session on the database that the repair
 wrote. The final stage writes its database ahead of its extraction for the same reason.
 
-With the extraction apart, the router stopped in its third pass on a net that the ECO had not
+With the extraction apart, the router stopped in its third pass on a net that the repair had not
 touched::
 
     [ERROR DRT-1231] Pin u_merge_tree.match4\[43\]$_DFF_P_/SI does not have access point
@@ -110,7 +114,7 @@ equivalence checks, gatesim, routing and record.
     pass slew/func/TT: 46.207 ps (at most 60), in_word[806]$_DFF_P_/CLK; 0 of 7191 pins over
 
 ============================== ========================= =========================
-figure (sign-off)              first routed slice        ECO
+figure (sign-off)              first routed slice        repaired
 ============================== ========================= =========================
 setup WNS, SS (ps)             -31.7, 130 endpoints      -25.3, 19 endpoints
 output setup WNS, SS (ps)      -7.4                      +3.3
@@ -134,7 +138,7 @@ on their typical-only view.
 Not checked
 -----------
 
-- No second repair round was run on the ECO's extraction, so the setup and hold misses above stand.
+- No second repair round was run on the repaired slice's extraction, so the setup and hold misses above stand.
 - The deck ran on 38 of the die's 190 windows.
 - The repair session does not match the eight scan port buffer nets, whose names hold brackets, to
   the SPEF, so it times them without wires. The final stage renames them.
@@ -143,10 +147,10 @@ Not checked
   came from the router. The script was corrected afterwards.
 - The IR drop is unchanged and was not worked on here.
 
-ECO layout as the slice's final layout
+Post-route repair as the slice's final layout
 --------------------------------------
 
-The final stage now takes the ECO's database by default (``SLICE_FINAL_SOURCE ?= eco``, commit
+The final stage now takes the repaired database by default (``SLICE_FINAL_SOURCE ?= repair``, commit
 ``754120c``). The stage was run again in the slice's own build folder with the corrected script: the
 first route attempt stopped on pin access (exit code 3) and the second left no marker. The full
 sign-off run of ``signoff/wvac_slice.toml`` (``-j 4 --record``) on that layout gave the same figures
@@ -156,12 +160,12 @@ electrical (5 pins, 0.331 ns) and ir (1.07% and 1.23%) stay open in signoff/pend
 ran on sampled windows. The top's second pass was built on this layout's views
 (runs/top_second_pass.rst).
 
-Second ECO round and the grid at the row ends
+Second post-route repair round and the grid at the row ends
 ---------------------------------------------
 
 On a new machine the slice was built again from the RTL with the committed flow. On the old grid the
 rebuild gave the same figures as before at every stage that was compared: global route -12.9 ps
-setup at SS (TNS -56) and +2.7 ps hold at FF after repair, and after the ECO -25.3 ps setup and
+setup at SS (TNS -56) and +2.7 ps hold at FF after repair, and after the repair -25.3 ps setup and
 -2.5 ps hold at FF in the flow's final report, with the headroom at +60.8 and +66.6 ps.
 
 The same build with the M5 pairs at the channel row ends (runs/slice_ir.rst) gave:
@@ -170,16 +174,16 @@ The same build with the M5 pairs at the channel row ends (runs/slice_ir.rst) gav
 flow's report (SS setup, FF hold)     grid 5.4 um     pairs at ends
 ====================================  ==============  ==============
 global route, after repair            -12.9 / +2.7    -7.2 / +0.2
-ECO round 1, before repair            -31.7 / -11.8   -32.3 / -2.1
-ECO round 1, after repair             +0.3 / +1.0     +0.2 / +1.6
-ECO round 1, routed and extracted     -25.3 / -2.5    -43.1 / -13.5
-ECO round 2, after repair             0.0 / -1.6      +0.1 / +2.4
-ECO round 2, routed and extracted     -41.3 / -1.8    -0.3 / +2.8
+repair round 1, before repair            -31.7 / -11.8   -32.3 / -2.1
+repair round 1, after repair             +0.3 / +1.0     +0.2 / +1.6
+repair round 1, routed and extracted     -25.3 / -2.5    -43.1 / -13.5
+repair round 2, after repair             0.0 / -1.6      +0.1 / +2.4
+repair round 2, routed and extracted     -41.3 / -1.8    -0.3 / +2.8
 ====================================  ==============  ==============
 
 In each round the repair reaches about zero on its own parasitics, and the incremental route, which
 gives the new and resized cells real wires, takes back up to 45 ps, by a different amount in each
-build. The stage therefore runs a second round (``ECO_ROUND=2`` in ``flow/lib/eco.tcl``, database
+build. The stage therefore runs a second round (``REPAIR_ROUND=2`` in ``flow/lib/post_route_repair.tcl``, database
 ``5_3_eco.odb``), which reads the first round's routed database on an extraction of its own, and the
 final stage takes its database. The second round on the new grid inserted one buffer, one clone and
 22 hold buffers and swapped 18 cells' threshold voltage; its route went from 256 violations to none
@@ -202,7 +206,7 @@ figures.
 Weakness found
 --------------
 
-The second round's repair reported ``0 nets lost their wires to the ECO`` although it inserted 24
+The second round's repair reported ``0 nets lost their wires to the ECO`` (the stage's message then) although it inserted 24
 cells, so the nets whose pins changed kept their old wires into the route. The router still ended
 with no marker, and the sign-off's LVS and routing checks passed on the result, but why the nets'
 signatures did not differ in that round was not found.

@@ -1,34 +1,34 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 set corners {SS FF}
-set step $::env(ECO_STEP)
+set step $::env(REPAIR_STEP)
 if {$step ni {extract repair route}} {
-  utl::error FLW 127 "ECO_STEP is extract, repair or route, not $step"
+  utl::error FLW 127 "REPAIR_STEP is extract, repair or route, not $step"
 }
 
 # ROUNDS
-# Round 1 repairs the routed database 5_route.odb into 5_2_eco.odb. The incremental route of a
+# Round 1 repairs the routed database 5_route.odb into 5_2_repair.odb. The incremental route of a
 # round gives its new and moved cells real wires, which costs some of the repair's slack, so round
-# N reads the database of round N-1 and writes 5_<N+1>_eco.odb. Each round's files carry its number
+# N reads the database of round N-1 and writes 5_<N+1>_repair.odb. Each round's files carry its number
 # after the first.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 if {![string is integer -strict $round] || $round < 1} {
-  utl::error FLW 131 "ECO_ROUND is a round number from 1 on, not $round"
+  utl::error FLW 131 "REPAIR_ROUND is a round number from 1 on, not $round"
 }
-set eco_input [expr {$round == 1 ? "5_route" : "5_${round}_eco"}]
-set eco_output "5_[expr {$round + 1}]_eco"
-set eco_suffix [expr {$round == 1 ? "" : $round}]
+set repair_input [expr {$round == 1 ? "5_route" : "5_${round}_repair"}]
+set repair_output "5_[expr {$round + 1}]_repair"
+set repair_suffix [expr {$round == 1 ? "" : $round}]
 
 # EXTRACTED PARASITICS
 # Extraction orders every net's wire again in the database it reads and drops the router's patches.
-# The router then sees shorts, spacing and min-area errors on nets that the ECO never touched
+# The router then sees shorts, spacing and min-area errors on nets that the repair never touched
 # (2.4 million markers after its first pass over the unchanged slice), so the extraction runs in a
 # session of its own and the repair reads its SPEF.
 if {$step eq "extract"} {
-  read_db $block_dir/$eco_input.odb
+  read_db $block_dir/$repair_input.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $block_dir/$eco_input.spef
+  write_spef $block_dir/$repair_input.spef
   exit
 }
 
@@ -36,11 +36,11 @@ if {$step eq "extract"} {
 # The router can stop with DRT-1231 on an unchanged net, whose old wire meets a pin just inside the
 # edge of a routing window that holds none of the pin's access points. Such a net then loses its wire
 # as well, and the route is run again in a new session: the session ends with code 3, and the nets
-# are listed in eco_reroute.txt.
+# are listed in repair_reroute.txt.
 if {$step eq "route"} {
-  read_db $block_dir/${eco_output}_placed.odb
+  read_db $block_dir/${repair_output}_placed.odb
   set design [ord::get_db_block]
-  set reroute_file $block_dir/reports/eco${eco_suffix}_reroute.txt
+  set reroute_file $block_dir/reports/repair${repair_suffix}_reroute.txt
   if {[file exists $reroute_file]} {
     foreach name [split [string trim [exec cat $reroute_file]] "\n"] {
       set net [$design findNet $name]
@@ -54,7 +54,7 @@ if {$step eq "route"} {
     utl::info FLW 129 "[llength [split [string trim [exec cat $reroute_file]] "\n"]] unchanged nets lost their wires to pin access"
   }
 
-  set drc_report $block_dir/reports/eco${eco_suffix}_drc.rpt
+  set drc_report $block_dir/reports/repair${repair_suffix}_drc.rpt
   set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
   if {[catch {tee -variable route_log $route} message]} {
     set nets {}
@@ -74,35 +74,42 @@ if {$step eq "route"} {
     utl::warn FLW 126 "pin access stopped the route on [join $nets {, }]"
     exit 3
   }
-  write_db $block_dir/$eco_output.odb
+  write_db $block_dir/$repair_output.odb
 
   set markers [drt::detailed_route_num_drvs]
   if {$markers > 0} {
-    utl::warn FLW 121 "the ECO route left $markers markers, see $drc_report"
+    utl::warn FLW 121 "the post-route repair route left $markers markers, see $drc_report"
   } else {
-    utl::info FLW 120 "no routing markers left after the ECO"
+    utl::info FLW 120 "no routing markers left after the post-route repair"
   }
   exit
 }
 
 # REPAIR
-read_db $block_dir/$eco_input.odb
+read_db $block_dir/$repair_input.odb
 set design [ord::get_db_block]
 set dbu [$design getDbUnitsPerMicron]
 read_corner_libraries $corners
 source flow/$block/groups.tcl
 source flow/$block/cts.tcl
 source flow/$block/route.tcl
+source flow/$block/repair.tcl
 set_dont_use $dont_use_cells
+if {![info exists max_utilization]} {
+  set max_utilization 70
+}
+if {![info exists detailed_placement_args]} {
+  set detailed_placement_args {}
+}
 
 set_parasitics_model
 foreach corner $corners {
-  read_spef -corner $corner $block_dir/$eco_input.spef
+  read_spef -corner $corner $block_dir/$repair_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source flow/$block/groups.tcl
-report_corner_slack $block_dir/reports/eco${eco_suffix}_before.txt $corners
+report_corner_slack $block_dir/reports/repair${repair_suffix}_before.txt $corners
 
 # UNCHANGED CELLS AND NETS
 # Only new and resized cells may move: every other cell is locked around the legalization, so the
@@ -212,7 +219,8 @@ proc buffer_tree {net} {
 
 set leaf_limit [expr {$sink_cluster_diameter * $dbu}]
 set split_nets {}
-foreach leaf [buffer_tree [[$design findBTerm clk] getNet]] {
+set leaves [expr {$repair_split_leaves ? [buffer_tree [[$design findBTerm clk] getNet]] : {}}]
+foreach leaf $leaves {
   set sinks {}
   foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal]} {
@@ -265,17 +273,22 @@ utl::info FLW 125 "[llength $split_nets] clock nets changed by the leaf split"
 # The SPEF still gives the split nets their old wires, so they are estimated from the placement
 # until they are routed. The estimator crashes on a single net until a repair has set it up, and a
 # full estimate in its place made the global router stop in the setup repair (GRT-0703).
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $repair_slew_margin -cap_margin 10
 foreach net $split_nets {
   est::estimate_parasitic_net [get_nets [$net getName]]
 }
 set clock_period [get_property [get_clocks clk] period]
-set_max_delay [expr {$clock_period - $headroom}] -to $headroom_endpoints
-repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -verbose
-unset_path_exceptions -to $headroom_endpoints
-source flow/$block/groups.tcl
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -verbose
-report_corner_slack $block_dir/reports/eco${eco_suffix}_repaired.txt $corners
+if {$headroom_endpoints ne ""} {
+  set_max_delay [expr {$clock_period - $headroom}] -to $headroom_endpoints
+}
+repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $max_utilization -verbose
+if {$headroom_endpoints ne ""} {
+  unset_path_exceptions -to $headroom_endpoints
+  source flow/$block/groups.tcl
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
+report_corner_slack $block_dir/reports/repair${repair_suffix}_repaired.txt $corners
+report_check_types -max_slew -max_capacitance -violators > $block_dir/reports/repair${repair_suffix}_electrical.txt
 
 # LEGALIZATION
 set locked {}
@@ -286,23 +299,32 @@ foreach inst [$design getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}$detailed_placement_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
+# CHANGED NETS
+# Nets that the repair buffered can be without wires already, so nets are counted by their pins,
+# and those that still have wires lose them here.
 set changed 0
+set unwired 0
 foreach net [$design getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  incr changed
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+  } else {
     odb::dbWire_destroy [$net getWire]
-    incr changed
   }
 }
-utl::info FLW 122 "$changed nets lost their wires to the ECO"
+utl::info FLW 122 "$changed nets changed their pins, $unwired of them already without wires after the repair"
 global_route -end_incremental
-write_db $block_dir/${eco_output}_placed.odb
+write_db $block_dir/${repair_output}_placed.odb
