@@ -146,6 +146,7 @@ runs/wvac_congestion.png: $(BUILD)/wvac/4_global_route.odb runs/wvac_place.png f
 # CONTINUOUS INTEGRATION AND OWN CHECKS
 include ci.mk
 include checks.mk
+include eco.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
 

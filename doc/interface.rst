@@ -6,7 +6,8 @@ The block takes fragment vectors on its west edge and drains finished tiles, wit
 edge. This document specifies what is seen at the top ports, the APB registers and the slice ports. The
 function behind the ports, that is the compare rule, the pixel mapping and the cycle count n of a vector, is
 given in the plan under *Compare rule*, *Pixel mapping* and *Cycle count*, and the reference model
-(``model/wvac_model.py``) computes it.
+(``model/wvac_model.py``) computes it. The frozen design compares depth alone, and the ECO replaces this with
+the word rule, which compares the whole word. Where the two differ at the ports, both are given below.
 
 A clock cycle below is a cycle of ``clk`` unless it says ``pclk``. A transfer happens at a rising edge of its
 clock.
@@ -86,8 +87,10 @@ Only a core reset can end an offered beat.
 Each drained tile is 128 beats, in the order k = 0 to 127. Beat k holds row y = ``k[6:2]`` and columns
 x = 8 * ``k[1:0]`` + j for j = 0 to 7, with pixel j in ``flush_data[64j+63:64j]``. ``flush_last`` is high on
 beat 127 and low on every other beat. A pixel holds the result of the compare rule over all vectors of its tile
-(the marker included), and a pixel that no enabled lane hit drains as all ones. Tiles drain in the order of
-their markers. The tile after the last marker stays in the block until another marker ends it.
+(the marker included), and a pixel that no enabled lane hit drains as all ones. Under the frozen rule, a pixel
+hit only at depth ``32'hFFFF_FFFF`` drains as all ones as well. Under the word rule it drains with the smallest
+word that hit it. Tiles drain in the order of their markers. The tile after the last marker stays in the
+block until another marker ends it.
 
 With ``flush_ready`` held high, the 128 beats of a tile transfer in 128 consecutive cycles. When
 ``flush_ready`` is low, no beat is dropped or reordered, and the drain resumes at the same beat.
@@ -208,10 +211,17 @@ Requests that meet
    * - Requests
      - Outcome
    * - Several enabled lanes of one vector on one pixel
-     - They act in lane order. Among lanes of equal smallest depth the lowest lane wins, and it replaces the
-       stored word only when its depth is strictly smaller.
+     - They act in lane order. Under the frozen rule, among lanes of equal smallest depth the lowest lane
+       wins, and it replaces the stored word only when its depth is strictly smaller. Under the word rule,
+       among lanes of equal smallest depth the lowest primitive ID wins whatever its lane, and it replaces
+       the stored word only when its word is strictly smaller.
    * - Vectors on one pixel in consecutive cycles, or any distance apart
-     - They act in the order taken. Each sees the result of all earlier ones, with no bubble.
+     - They act in the order taken. Each sees the result of all earlier ones, with no bubble. On a depth tie
+       the stored word stays under the frozen rule, and the lower primitive ID wins under the word rule,
+       in consecutive cycles as well as further apart.
+   * - Equal words on one pixel, in one vector or in several
+     - The pixel holds that word under both rules. A vector whose word equals the stored one leaves it
+       unchanged.
    * - Lanes of one vector on different pixels of one bank
      - They take n cycles. The order among them is free, since they write different words.
    * - A marker's lanes, and the vector taken just after the marker

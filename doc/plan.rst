@@ -26,7 +26,10 @@ the flag set is a marker, the last vector of its tile, and it may have no lane e
 Compare rule
 ============
 
-We use this rule until the ECO:
+Frozen rule
+-----------
+
+The frozen design compares depth alone:
 
 - A fragment replaces the stored word when its depth is strictly smaller. On a depth tie the stored word stays.
 - The lanes of one vector act as if applied one after another in lane order. So among lanes of equal smallest
@@ -35,9 +38,36 @@ We use this rule until the ECO:
 
 Note that a fragment of depth ``32'hFFFF_FFFF`` never replaces a cleared pixel under this rule.
 
-The ECO changes the rule so that the whole 64-bit word is compared. A smaller word replaces the stored one, so
-on a depth tie the lower primitive ID wins, and equal words leave the pixel unchanged. Lane order and vector
-order stay as above.
+Word rule (ECO)
+---------------
+
+The ECO revises the first point. The whole 64-bit word is compared as one unsigned number, depth above
+primitive ID, and a fragment replaces the stored word when its word is strictly smaller. A depth tie therefore
+goes to the lower primitive ID. On equal words the stored word stays, and since they are the same value it
+does not matter which one is kept. Lane order and vector order still hold, but they no longer change the
+result, because every pixel ends at the smallest word that its tile brought to it.
+
+A fragment of depth ``32'hFFFF_FFFF`` now replaces a cleared pixel unless its ID is also all ones. It drains
+with its ID, so it can be told from a pixel that no lane hit.
+
+The outcome of each tie on one pixel under both rules:
+
+======================================================  =================  =================
+Tie                                                     Frozen rule        Word rule
+======================================================  =================  =================
+equal depth, different IDs, lanes of one vector         lowest lane        lowest ID
+equal depth, different IDs, vectors any distance apart  earlier vector     lowest ID
+equal depth, different IDs, back to back                earlier vector     lowest ID
+equal words, lanes of one vector                        that word          that word
+equal words, vectors any distance apart                 stored word stays  stored word stays
+equal words, back to back                               stored word stays  stored word stays
+======================================================  =================  =================
+
+Back to back means that the second update reaches the bank in the cycle after the first update of the same
+word, so it is compared with the bank's forwarded word instead of the macro's. The forwarded word is the result
+of the first update under either rule, so the forward path gives the same outcome as a read from the macro. A
+lost compare, equal words included, writes nothing to the macro. Lanes of one vector never meet in the bank,
+because the merge tree has reduced them to one word per pixel.
 
 The reference model (``model/wvac_model.py``) applies either rule. ``run(trace, rule)`` takes ``"depth"`` for
 the frozen rule, its default, or ``"word"`` for the ECO's, and returns each vector's cycle count and the drained
@@ -504,16 +534,67 @@ keeps the 2:1 ratio and the 48% slice utilization, and the top grows with the sl
 ECO
 ===
 
-After sign-off the compare rule changes to the whole word, as an ECO on the routed slice with its outline and
-pins kept. It widens the 32 merge-tree compares and the four bank-loop compares from 32 to 64 bits, about 2,300
-to 3,500 cells. We leave room for it from the first floorplan:
+After sign-off the compare rule changes to the word rule (see *Compare rule*), as an ECO on the routed slice
+with its outline, pins and pin order kept. It widens the 32 merge-tree compares and the four bank-loop compares
+of each slice from 32 to 64 bits, planned at about 2,300 to 3,500 cells. We leave room for it from the first
+floorplan:
 
 - local density near the merge tree and the bank groups stays below about 55%,
 - the merge stages and the bank loop keep at least 60 ps of setup slack at the frozen sign-off, held by their
   own path groups in the flow.
 
-The reassembled top is signed off at the same limits. The ECO's test vectors come from the same generator with
-the word rule (``python3 model/make_cases.py --rule word``), written into the ECO's copy of the project.
+The reassembled top is signed off at the same limits.
+
+Change
+------
+
+Every compare of the slice is an instance of ``wvac_word_compare``, in the merge levels and in the bank loop.
+The ECO widens it from bits 63:32 to bits 63:0, which adds one level to its compare tree. The merge selects,
+the forward register and the write enables act on the compare result alone and stay as they are, and so does
+the top's own logic.
+
+The bench's own reference compares the whole word too. It reads the model cases from the folder that
+``+cases=`` names, ``tests/cases`` by default, so the ECO's runs can take the word-rule cases.
+
+Sources
+-------
+
+The frozen sources stay as they are, and ``make`` still builds the frozen design. The ECO is held as patches
+in ``eco/``, which ``make eco-source`` applies in name order, with no fuzz, to a copy of ``rtl/``, ``tb/``,
+``model/``, ``tests/`` and ``designs/`` in ``build/eco/src``. A patch that does not apply stops the target.
+The ECO's test vectors are then written into the copy from the same generator with the word rule
+(``python3 model/make_cases.py --rule word``). The copy is made again whenever the content of a source or a
+patch changes.
+
+The patches named ``1_`` carry the rule: the compare width (``1_rtl.patch``), the bench's reference and its
+case folder (``1_tb.patch``), and the model's check of its case files, which expects the word rule in the copy
+(``1_model.patch``). Tests of the new rule follow in later patches. Their run ``+test=ties`` stands as a
+second bench in the ECO's configurations, because the design's bench already holds twelve runs, the most it
+may have. It counts in the bench and mutant checks but not at a release, so it must join the design's own list
+before the ECO is released.
+
+The ECO's designs (``designs/wvac_slice_eco.json``, ``designs/wvac_eco.json``) and sign-off configurations
+(``signoff/wvac_slice_eco.toml``, ``signoff/wvac_eco.toml``) name the copy and include each level's locked
+limits. Their layout entries name ``build/eco/wvac_slice`` and ``build/eco/wvac``, which the ECO's layout
+fills.
+
+Size
+----
+
+Yosys alone on both RTL versions (``make eco-synth``) gives the patched slice 53,078 cells against the frozen
+slice's 44,794, that is 8,284 more and 739 um2 (13%) more cell area. This is over twice the planned 2,300 to
+3,500 cells (run record *Compare-rule ECO on the RTL*):
+
+- 256 flip-flops come back in the forward registers. The bank writes the request word and never the stored
+  word, so in the frozen design the low 32 bits of the forwarded word fed only the compare, which ignored
+  them, and synthesis removed them with their selects.
+- Most of the rest is the compares themselves, about 6 to 7 cells for each added bit of each of the 36
+  compares, where we planned 2 to 3.
+
+The count stays within the locked limit of 1.5 times 48,000 cells. If the routed cell area grows in the same ratio,
+the slice's cells and macros fill about 57% of its 187.1 x 95.0 um outline against about 51% now, which is
+above the 55% local density planned near the merge tree and the bank groups. The ECO's placement will show
+whether it still fits.
 
 
 Verification

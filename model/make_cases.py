@@ -267,11 +267,247 @@ def aligned():
     return trace
 
 
+# TIES
+TIE_DEPTH = 0x3000
+FAR = 0xFFFFFFFF
+
+
+def decided_ids(rng, bit, opposed=False):
+    # Two IDs that agree above bit and differ at it, so that their compare is decided at that bit. Opposed,
+    # the bits below point the other way: all ones in the smaller ID and all zeros in the larger.
+    low = (1 << bit) - 1
+    prefix = rng.getrandbits(32) & ~(low | 1 << bit)
+    if opposed:
+        return prefix | low, prefix | 1 << bit
+    smaller = prefix | rng.getrandbits(32) & low
+    larger = prefix | 1 << bit | rng.getrandbits(32) & low
+    return smaller, larger
+
+
+def free_pixels(rng):
+    pools = {}
+    for bank in range(16):
+        pixels = bank_pixels(bank)
+        rng.shuffle(pixels)
+        pools[bank] = pixels
+    return pools
+
+
+def lane_ties(rng):
+    pools = free_pixels(rng)
+    trace = []
+
+    # All lanes on one pixel at one depth, the lowest ID on each lane in turn, in every slice.
+    for slice_id in range(4):
+        for winner in range(LANES):
+            pixel = pools[slice_id << 2 | winner % 4].pop()
+            ids = sorted(rng.sample(range(1, 1 << 32), LANES))
+            lowest = ids.pop(0)
+            rng.shuffle(ids)
+            ids.insert(winner, lowest)
+            depth = TIE_DEPTH + rng.randrange(0x100)
+            trace.append(make_vector(rng, ALL_LANES, [pixel] * LANES, [word(depth, i) for i in ids]))
+
+    # IDs falling with the lane, so that the upper lane wins every compare of the tree, and rising.
+    for slice_id in range(4):
+        for falling in (True, False):
+            pixel = pools[slice_id << 2 | int(falling)].pop()
+            ids = [0x100 - lane if falling else 0x100 + lane for lane in range(LANES)]
+            trace.append(make_vector(rng, ALL_LANES, [pixel] * LANES, [word(TIE_DEPTH, i) for i in ids]))
+
+    # Equal words among the lanes of one pixel.
+    pixels = [pools[bank].pop() for bank in (1, 6, 11, 12)]
+    lanes = [(lane, pixels[0], word(TIE_DEPTH, 0x77)) for lane in range(LANES)]
+    trace.append(from_lanes(rng, lanes))
+    lanes = [(2, pixels[1], word(TIE_DEPTH, 7)), (5, pixels[1], word(TIE_DEPTH, 7)),
+             (11, pixels[1], word(TIE_DEPTH, 7)), (13, pixels[1], word(TIE_DEPTH, 3)),
+             (1, pixels[2], word(TIE_DEPTH, 8)), (4, pixels[2], word(TIE_DEPTH, 3)),
+             (6, pixels[2], word(TIE_DEPTH, 3)),
+             (0, pixels[3], word(TIE_DEPTH, 5)), (15, pixels[3], word(TIE_DEPTH, 5))]
+    trace.append(from_lanes(rng, lanes))
+
+    # Depth 0xFFFF_FFFF against pixels cleared by the reset, in every bank.
+    singles = []
+    alone = []
+    for bank in range(16):
+        singles.append((bank, pools[bank].pop(), word(FAR, rng.randrange(FAR))))
+        alone.append((15 - bank, pools[bank].pop(), model.CLEARED))
+    trace.append(from_lanes(rng, singles))
+    trace.append(from_lanes(rng, alone))
+    for half in range(2):
+        lanes = []
+        for pair in range(8):
+            bank = 8 * half + pair
+            pixel = pools[bank].pop()
+            tied = word(FAR, rng.randrange(FAR))
+            low, high = (model.CLEARED, tied) if pair % 2 == half else (tied, model.CLEARED)
+            lanes += [(pair, pixel, low), (pair + 8, pixel, high)]
+        trace.append(from_lanes(rng, lanes))
+
+    # One target a slice, tied again in each of the following cycles.
+    targets = [pools[slice_id << 2 | 2].pop() for slice_id in range(4)]
+    for primitive in (9, 4, 6, 4):
+        lanes = [(4 * slice_id + rng.randrange(4), targets[slice_id], word(TIE_DEPTH + 1, primitive))
+                 for slice_id in range(4)]
+        trace.append(from_lanes(rng, lanes))
+
+    # A longer chain on one pixel, one vector a cycle.
+    chain = pools[7].pop()
+    for primitive in (0x80, 0x40, 0x41, 0x20, 0x20, 0x10):
+        trace.append(from_lanes(rng, [(rng.randrange(LANES), chain, word(TIE_DEPTH + 2, primitive))]))
+
+    # Ties some cycles apart, with other words of the same bank in between.
+    targets = [pools[slice_id << 2 | 3].pop() for slice_id in range(4)]
+    for primitive in (9, 4, 9, 4):
+        lanes = [(slice_id, targets[slice_id], word(TIE_DEPTH + 3, primitive)) for slice_id in range(4)]
+        trace.append(from_lanes(rng, lanes))
+        for _ in range(3):
+            lanes = [(4 + slice_id, pools[slice_id << 2 | 3].pop(), word(TIE_DEPTH + 3, 1))
+                     for slice_id in range(4)]
+            trace.append(from_lanes(rng, lanes))
+
+    # The pixel granted last of four in its bank, then tied in the next cycles.
+    bank = 13
+    others = [pools[bank].pop() for _ in range(3)]
+    target = pools[bank].pop()
+    spread = [(lane, others[lane], word(TIE_DEPTH, lane)) for lane in range(3)]
+    trace.append(from_lanes(rng, spread + [(12, target, word(TIE_DEPTH + 4, 6))]))
+    for primitive in (5, 5, 7):
+        trace.append(from_lanes(rng, [(0, target, word(TIE_DEPTH + 4, primitive))]))
+
+    trace.append(empty_marker(rng))
+    return trace
+
+
+def merge_sweep(rng, levels):
+    # Eight lane pairs a vector, each pair on its own pixel and meeting first at the given level. The pairs
+    # rotate over the slices and the upper lanes over the lower lanes, and each ID bit decides once each way,
+    # with the bits below it opposed at every other bit.
+    pools = free_pixels(rng)
+    trace = []
+    for level in levels:
+        half = 1 << level - 1
+        for bit in range(32):
+            shift = (bit // 4) % half
+            pattern = rng.getrandbits(8)
+            for flip in range(2):
+                lanes = []
+                for rank in range(8):
+                    lower = (rank // half) * 2 * half + rank % half
+                    upper = (rank // half) * 2 * half + half + (rank % half + shift) % half
+                    slice_id = (rank + bit) % 4
+                    pixel = pools[slice_id << 2 | rank // 4 + 2 * flip].pop()
+                    depth = TIE_DEPTH + rng.randrange(0x1000)
+                    smaller, larger = decided_ids(rng, bit, (rank + bit) % 2 == 1)
+                    if (pattern >> rank ^ flip) & 1:
+                        smaller, larger = larger, smaller
+                    lanes += [(lower, pixel, word(depth, smaller)), (upper, pixel, word(depth, larger))]
+                trace.append(from_lanes(rng, lanes))
+    return trace
+
+
+def bank_sweep(rng, back_to_back):
+    # Every pixel takes a word and later a tie decided at one ID bit, so that each bank sees every bit both
+    # ways. Back to back, the tie follows in the next cycle and meets the forwarded word, with the bits below
+    # the deciding bit opposed; otherwise the second pass meets the word read from the macro 64 vectors later.
+    spread = 5 if back_to_back else 1
+    blocks = list(range(64))
+    rng.shuffle(blocks)
+    first = []
+    second = []
+    for block in blocks:
+        pixels = block_pixels(block % 8, block // 8)
+        stored = []
+        tied = []
+        for pixel in pixels:
+            key = (model.word_address(pixel) + spread * global_bank(pixel)) % 64
+            smaller, larger = decided_ids(rng, key % 32, back_to_back)
+            depth = TIE_DEPTH + rng.randrange(0x1000)
+            stored.append(word(depth, smaller if key < 32 else larger))
+            tied.append(word(depth, larger if key < 32 else smaller))
+        order = list(range(LANES))
+        rng.shuffle(order)
+        first.append(make_vector(rng, ALL_LANES, [pixels[i] for i in order], [stored[i] for i in order]))
+        rng.shuffle(order)
+        second.append(make_vector(rng, ALL_LANES, [pixels[i] for i in order], [tied[i] for i in order]))
+    if back_to_back:
+        return [vector for pair in zip(first, second) for vector in pair]
+    return first + second
+
+
+def cleared_ties(rng):
+    # After a drain, ties at depth 0xFFFF_FFFF against the cleared word, each decided at one ID bit.
+    trace = []
+    for block in range(32):
+        pixels = block_pixels(block % 8, block // 8)
+        words = [word(FAR, FAR ^ 1 << (block + global_bank(p)) % 32) for p in pixels]
+        trace.append(make_vector(rng, ALL_LANES, pixels, words))
+
+    # Pairs of lanes at depth 0xFFFF_FFFF, often with one of them all ones, and beside them pixels where
+    # the depth decides against the ID.
+    for block in range(32, 64):
+        pixels = block_pixels(block % 8, block // 8)
+        rng.shuffle(pixels)
+        lanes = []
+        for pair in range(8):
+            choice = rng.randrange(4)
+            if choice == 0:
+                words = [model.CLEARED, word(FAR, rng.randrange(FAR))]
+            elif choice == 1:
+                words = [word(FAR, rng.randrange(FAR)), model.CLEARED]
+            elif choice == 2:
+                words = [model.CLEARED, model.CLEARED]
+            else:
+                words = [word(FAR, i) for i in rng.sample(decided_ids(rng, rng.randrange(32)), 2)]
+            lanes += [(pair, pixels[pair], words[0]), (pair + 8, pixels[pair], words[1])]
+        trace.append(from_lanes(rng, lanes))
+
+        first = []
+        second = []
+        for index in range(8):
+            pixel = pixels[8 + index]
+            depth = TIE_DEPTH + rng.randrange(0x1000)
+            other = depth ^ 1 << rng.randrange(12)
+            closer = other < depth
+            first.append((2 * index + rng.randrange(2), pixel, word(depth, 0 if closer else FAR)))
+            second.append((2 * index + rng.randrange(2), pixel, word(other, FAR if closer else 0)))
+        trace.append(from_lanes(rng, first))
+        trace.append(from_lanes(rng, second))
+    return trace
+
+
+def ties():
+    rng = random.Random(1005)
+    trace = lane_ties(rng)
+    for levels in ((1, 2), (3, 4)):
+        trace += merge_sweep(rng, levels)
+        trace.append(empty_marker(rng))
+    for back_to_back in (False, True):
+        trace += bank_sweep(rng, back_to_back)
+        trace.append(empty_marker(rng))
+    trace += cleared_ties(rng)
+
+    # A marker with ties on one pixel a slice, and the same pixels at once in the next tile.
+    pixels = block_pixels(0, 0)[:4]
+    lanes = [(slice_id, pixels[slice_id], word(FAR, 1)) for slice_id in range(4)]
+    lanes += [(12 + slice_id, pixels[slice_id], word(FAR, 0)) for slice_id in range(4)]
+    trace.append(from_lanes(rng, lanes, tile_end=True))
+    for primitive in (2, 1, 1):
+        trace.append(from_lanes(rng, [(4 + slice_id, pixels[slice_id], word(FAR, primitive)) for slice_id in range(4)]))
+    trace.append(empty_marker(rng))
+    return trace
+
+
 CASES = {
     "random_conflicts": random_conflicts,
     "same_pixel": same_pixel,
     "markers": markers,
     "aligned": aligned,
+}
+
+# The tie cases check the ECO's rule, so their expected beats always come from it.
+TIE_CASES = {
+    "ties": ties,
 }
 
 
@@ -292,7 +528,9 @@ def case_files(trace, rule=model.FROZEN_RULE):
 
 
 def all_case_files(rule=model.FROZEN_RULE):
-    return {name: case_files(build(), rule) for name, build in CASES.items()}
+    files = {name: case_files(build(), rule) for name, build in CASES.items()}
+    files.update({name: case_files(build(), model.ECO_RULE) for name, build in TIE_CASES.items()})
+    return files
 
 
 def main():

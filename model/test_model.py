@@ -254,6 +254,74 @@ def case_contents():
     expect(counts["markers"][1], 8, "markers tiles")
 
 
+# TIE CASE
+def deciding_bit(first, second):
+    return ((first ^ second) & 0xFFFFFFFF).bit_length() - 1
+
+
+@test
+def tie_case_coverage():
+    trace = make_cases.ties()
+    expect(len(run(trace, rule="word").tiles), 7, "ties tiles")
+    winners = set()
+    merge_pairs = set()
+    merge_bits = set()
+    bank_ties = set()
+    cleared = set()
+    equal = set()
+    store = [CLEARED] * model.PIXELS
+    drained = False
+    previous = set()
+    for vector in trace:
+        hits = {}
+        for lane, pixel, value in vector.lanes():
+            hits.setdefault(pixel, []).append((lane, value))
+        one_cycle = cycle_count(vector) == 1
+        for pixel, lanes in hits.items():
+            values = [value for _, value in lanes]
+            merged = min(values)
+            if len(set(values)) < len(values):
+                equal.add("lanes")
+            if len(lanes) == 16 and len({value >> 32 for value in values}) == 1:
+                winners.add((model.slice_of(pixel), values.index(merged)))
+            if len(lanes) == 2 and values[0] >> 32 == values[1] >> 32 and values[0] != values[1]:
+                (lower, _), (upper, _) = lanes
+                level = (lower ^ upper).bit_length()
+                upper_wins = values[1] < values[0]
+                merge_pairs.add((model.slice_of(pixel), level, lower, upper, upper_wins))
+                merge_bits.add((level, lower, deciding_bit(*values), upper_wins))
+
+            # Back to back means that the vector before also took one cycle and wrote the same pixel.
+            stored = store[pixel]
+            path = "forward" if one_cycle and pixel in previous else "read"
+            if merged == stored:
+                equal.add(path)
+            if stored == CLEARED and merged >> 32 == 0xFFFFFFFF:
+                cleared.add((drained, global_bank(pixel), merged < stored))
+            elif merged >> 32 == stored >> 32 and merged != stored and len(lanes) == 1:
+                bank_ties.add((path, global_bank(pixel), deciding_bit(merged, stored), merged < stored))
+            store[pixel] = min(merged, stored)
+        previous = set(hits) if one_cycle else set()
+        if vector.tile_end:
+            store = [CLEARED] * model.PIXELS
+            drained = True
+            previous = set()
+
+    expect(len(winners), 64, "slices and lanes that win a 16-lane tie")
+    expect(len(merge_pairs), 4 * 120 * 2, "slices, merge pairs and winners of two-lane ties")
+    expect(len(merge_bits), 4 * 8 * 32 * 2, "levels, lower lanes, ID bits and winners of two-lane ties")
+    for path in ("read", "forward"):
+        found = sum(1 for tie in bank_ties if tie[0] == path)
+        expect(found, 16 * 32 * 2, f"banks, ID bits and winners of ties on the {path} path")
+    for bank in range(16):
+        for wanted in ((False, bank, True), (False, bank, False), (True, bank, True)):
+            if wanted not in cleared:
+                raise AssertionError(f"no tie against a cleared pixel in bank {bank}: {wanted}")
+    if not any(not smaller for drained_before, _, smaller in cleared if drained_before):
+        raise AssertionError("no all-ones word against a pixel cleared by a drain")
+    expect(sorted(equal), ["forward", "lanes", "read"], "equal words")
+
+
 def main():
     passed = 0
     failed = 0

@@ -6,9 +6,9 @@ setup uncertainty, from the flow's own reports with estimated parasitics; hold i
 tree. Area is standard-cell area without macros. Figures that rest on the bank macro's typical-only Liberty are
 estimates.
 
-=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
+=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 Run                            Level  Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
+=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 first synthesis                slice  synthesis      --        --        --         --        --   5,748       synth_first.rst
 first synthesis                top    synthesis      --        --        --         --        --   4,630       synth_first.rst
 first placement                slice  placement      -4.6      -4.6      --         --        --   --          slice_place_headroom.rst
@@ -38,15 +38,17 @@ first routed top               top    global route   -81.5     -28,611   -43.9 F
 first routed top               top    final          -111.2    -7,832    -64.1 FF   0         0    --          top_first_pass.rst
 first routed top               top    sign-off       -111.2    -10,940   -67.5 FF   0         0    7,319       top_first_pass.rst
 slice on the frozen RTL        slice  sign-off       -31.7     -1,107    -10.9 FF   0         0    7,251       slice_signoff.rst
-ECO, split clock leaves        slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
-ECO layout as final layout     slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_eco.rst
+repair, split clock leaves     slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_post_route_repair.rst
+repair as final layout         slice  sign-off       -25.3     -158      -2.5 FF    0         0    7,274       slice_post_route_repair.rst
 clock balance, grid 2.16 um    top    clock tree     -22.6     --        -10.8 FF   --        --   --          top_second_pass.rst
 clock balance, grid 2.16 um    top    global route   -16.6     -125      -28.7 FF   0         --   --          top_second_pass.rst
-rebuild on a new machine       slice  final          -25.3     -176      -2.5 FF    0         0    --          slice_eco.rst
-M5 pairs at row ends           slice  global route   -7.2      -35       +0.2 FF    0         --   --          slice_eco.rst
-ECO round 2, grid 5.4 um       slice  final          -41.3     -256      -1.8 FF    0         0    --          slice_eco.rst
-ECO round 2, row-end pairs     slice  sign-off       -0.4      -0.5      +2.6 FF    0         0    7,273       slice_eco.rst
-=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ========================
+rebuild on a new machine       slice  final          -25.3     -176      -2.5 FF    0         0    --          slice_post_route_repair.rst
+M5 pairs at row ends           slice  global route   -7.2      -35       +0.2 FF    0         --   --          slice_post_route_repair.rst
+repair round 2, grid 5.4 um    slice  final          -41.3     -256      -1.8 FF    0         0    --          slice_post_route_repair.rst
+repair round 2, row-end pairs  slice  sign-off       -0.4      -0.5      +2.6 FF    0         0    7,273       slice_post_route_repair.rst
+tie cases, frozen and ECO      top    RTL bench      --        --        --         --        --   --          eco_ties.rst
+word-rule ECO bench, synth     slice  synthesis      --        --        --         --        --   6,472       eco_bench.rst
+=============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in
 both. The top's second pass stopped in its detailed route when its machine was shut down; its clock-tree
