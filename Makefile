@@ -18,15 +18,11 @@ TIME := /usr/bin/time -f "%e s, peak %M kB"
 
 BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-# The top is built on the routed slice's views. SLICE_VIEW_SOURCE=place builds it on the placed
-# slice's instead, to start the top's floorplan and placement before the slice is routed.
-SLICE_VIEW_SOURCE ?= final
+# The top's floorplan and placement are built on the placed slice's views, so that they can run beside
+# the slice's back end: the outline, pins and blockages of the slice are frozen, and the back end checks
+# that the routed slice's abstract still agrees. The top's back end times the routed slice's views.
 SLICE_PLACED_VIEWS := $(BUILD)/wvac_slice/views_placed
-ifeq ($(SLICE_VIEW_SOURCE),place)
-SLICE_VIEWS := $(SLICE_PLACED_VIEWS)
-else
 SLICE_VIEWS := $(BUILD)/wvac_slice/views
-endif
 
 SDC_wvac_slice ?= constraints/wvac_slice.sdc
 MACRO_LEFS_wvac_slice := $(BANK_LEF)
@@ -34,9 +30,9 @@ MACRO_LIBS_wvac_slice := $(BANK_LIB)
 STAGE_INPUTS_wvac_slice :=
 
 SDC_wvac ?= constraints/wvac.sdc
-MACRO_LEFS_wvac := $(SLICE_VIEWS)/wvac_slice.lef
-MACRO_LIBS_wvac := $(SLICE_VIEWS)/wvac_slice_SS.lib $(BANK_LIB)
-STAGE_INPUTS_wvac := $(SLICE_VIEWS)/wvac_slice.lef $(SLICE_VIEWS)/wvac_slice_SS.lib
+MACRO_LEFS_wvac := $(SLICE_PLACED_VIEWS)/wvac_slice.lef
+MACRO_LIBS_wvac := $(SLICE_PLACED_VIEWS)/wvac_slice_SS.lib $(BANK_LIB)
+STAGE_INPUTS_wvac := $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_PLACED_VIEWS)/wvac_slice_SS.lib
 
 all: wvac-place
 
@@ -158,9 +154,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
+# Three jobs let the top's floorplan and placement run beside the slice's back end, and the slice's
+# sign-off beside the top's back end. Each job pins its own thread count.
+SIGNOFF_JOBS ?= 3
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.status
-	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k signoff-steps
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-steps
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null || echo "not run"); \
 	  echo "$$step: $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
@@ -170,9 +169,9 @@ signoff-steps: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # The top's run reads the slice's, so it waits for it but runs whatever its verdict.
 $(SIGNOFF_OUT)/signoff-wvac_slice.step: wvac_slice-final
-	signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --out $(SIGNOFF_OUT)/wvac_slice; echo $$? > $(SIGNOFF_OUT)/signoff-wvac_slice.status
+	signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --record --out $(SIGNOFF_OUT)/wvac_slice; echo $$? > $(SIGNOFF_OUT)/signoff-wvac_slice.status
 $(SIGNOFF_OUT)/signoff-wvac.step: wvac-final wvac-gds | $(SIGNOFF_OUT)/signoff-wvac_slice.step
-	signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml --out $(SIGNOFF_OUT)/wvac; echo $$? > $(SIGNOFF_OUT)/signoff-wvac.status
+	signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac; echo $$? > $(SIGNOFF_OUT)/signoff-wvac.status
 
 # Own checks read the final netlists, databases and sign-off runs.
 $(SIGNOFF_OUT)/scan-shift.step: wvac_slice-final wvac-final

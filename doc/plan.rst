@@ -487,6 +487,44 @@ insertion delay. Each clock gate or ungated leaf above a port register is then s
 delay buffers ahead of an early one or by moving a late one to an earlier tree net nearby. Both are set once on
 the tree's estimated wires and again on the global route's, because the routed tree came out about 90 ps slower.
 
+Port budgets count from the mean clock arrival, and sign-off gives the launch and the capture clock paths of
+a port path no common-path credit, so the 5% derate acts on the whole latency on both sides. A fragment input
+therefore loses about a tenth of the top's latency from its setup-hold window at each corner, on top of the
+port register's offset from the mean:
+
+==========================================  ===========  ===========
+Fragment input window at SS                 latency 735  latency 420
+==========================================  ===========  ===========
+period less input delay and uncertainties   276 ps       276 ps
+derate on both clock paths                  -74 ps       -42 ps
+register setup and hold time, about         -35 ps       -35 ps
+left for wire, port buffer and delay cells  167 ps       199 ps
+==========================================  ===========  ===========
+
+The top's latency cannot fall below the slices' insertion delay (about 333 ps at SS) plus their feed (about
+70 ps), since the slice pins must lead the top's registers by that insertion. The second pass's tree came to
+about 735 ps at SS. A trial tree on the placed top, built by the same script, spent about 107 ps from the pin to
+the tree's root, about 260 ps across the tree to the far region, about 155 ps in a leaf, a balance buffer and
+a clock gate, and about 73 ps in the two buffer levels that the tree builder puts below each gate clone. The
+plan for the top's tree is therefore a trunk from the ``clk`` pin along the spine to a centre, with matched
+branches to the west region, the stations, the east region and the slice feed, and the tree builder only below
+each tap, at about 450 ps. The budget at each of SS, TT and FF is then:
+
+=====================================  ==========================================
+Item                                   Budget
+=====================================  ==========================================
+top latency at SS                      at most 450 ps, at least the slice lead
+slice pin lead over the top's mean     the slice view's insertion, within 20 ps
+port registers against the mean        within 20 ps (sign-off allows 44.5 ps)
+other registers against the mean       within 60 ps, mended by hold repair
+=====================================  ==========================================
+
+The trunk is not built yet, and the flow still uses the tree builder from the pin.
+
+Each fragment capture register whose hold at FF misses 20 ps gets delay cells at its D pin, an HB2 (about
+20 ps at FF and 41 ps at SS) or, for the last 12 ps, an HB1 (about 12 and 23 ps), while its setup at SS keeps
+15 ps. The window is so shared out input by input, where hold repair alone stopped with the fragment inputs
+failing.
 
 Sizing
 ======
@@ -529,6 +567,32 @@ The register counts match the tables above. The difference is logic the estimate
 each count. The merge tree's 4-way and 8-way 64-bit selects and the crossbar's four 16-way selects add about
 11,000 cells to the slice. Both counts lie within the locked cell limits (1.5 times 48,000 and 24,000). The outline
 keeps the 2:1 ratio and the 48% slice utilization, and the top grows with the slices.
+
+
+Flow
+====
+
+Build schedule
+--------------
+
+``make signoff`` builds both levels from the RTL and signs them off in one run, with three make jobs at once.
+Each OpenROAD session is pinned to a thread count, which the stage's content stamp includes, so that a stage
+repeats exactly:
+
+==============================================  =======  =====================================================
+Stages                                          Threads  Runs beside
+==============================================  =======  =====================================================
+slice synthesis to placement, placed views      8        the top's synthesis
+slice clock tree to final views                 6        the top's floorplan and placement (8 threads)
+top clock tree to GDS                           8        the slice's sign-off (4 cores)
+top sign-off, then flat timing and the checks   4        scan shift, X check, latency
+==============================================  =======  =====================================================
+
+The top is floorplanned and placed on the placed slice's abstract and slow model. The slice's outline, pins and
+blockages (M1 to M6 over the whole block) are frozen, and the top's back end starts only when the routed slice's
+abstract is the same, so no stage runs twice. The detailed router peaks near 12 GB, so the two back ends fit in
+memory side by side. Each session's wall time and peak memory are in its ``.time`` file under the build's logs,
+and ``scripts/stage_times.py`` collects them.
 
 
 ECO

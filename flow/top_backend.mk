@@ -1,22 +1,16 @@
 # TOP BACK END
-# Clock tree, routing, fill and GDS of the top on the slice views that SLICE_VIEW_SOURCE selects.
+# Clock tree, routing, fill and GDS of the top on the routed slice's views.
 # These runs are pinned at their own thread count, which is hashed into their stamps.
-TOP_BACKEND_THREADS ?= 4
+TOP_BACKEND_THREADS ?= 8
 TOP_BACKEND_OPENROAD := openroad -no_init -exit -threads $(TOP_BACKEND_THREADS)
 TOP_DIR := $(BUILD)/wvac
 SLICE_GDS := $(BUILD)/wvac_slice/6_final.gds
-
-# The placed slice has only a slow view, so a fast one is written here from the same database for
-# the top's hold repair. The routed slice brings its own.
-ifeq ($(SLICE_VIEW_SOURCE),place)
-TOP_SLICE_FF_LIB := $(TOP_DIR)/slice_placed/views_placed/wvac_slice_FF.lib
-else
-TOP_SLICE_FF_LIB := $(SLICE_VIEWS)/wvac_slice_FF.lib
-endif
-TOP_SLICE_VIEWS := $(STAGE_INPUTS_wvac) $(TOP_SLICE_FF_LIB)
+TOP_SLICE_LIBS := $(SLICE_VIEWS)/wvac_slice_SS.lib $(SLICE_VIEWS)/wvac_slice_FF.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LIBS) $(TOP_DIR)/slice_abstract.ok
 
 TOP_BACKEND_ENV := $(wvac_ENV) THREADS=$(TOP_BACKEND_THREADS) \
-  MACRO_LIBS_FF="$(TOP_SLICE_FF_LIB) $(BANK_LIB)" MACRO_GDS="$(SLICE_GDS)"
+  MACRO_LIBS_SS="$(SLICE_VIEWS)/wvac_slice_SS.lib $(BANK_LIB)" MACRO_LIBS_FF="$(SLICE_VIEWS)/wvac_slice_FF.lib $(BANK_LIB)" \
+  MACRO_GDS="$(SLICE_GDS)"
 
 define top_backend_stamp
 	@mkdir -p $(@D)
@@ -31,19 +25,19 @@ define top_backend_openroad
 	  || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
 endef
 
-# FAST VIEW OF THE PLACED SLICE
-$(TOP_DIR)/slice_placed/stamps/views_FF: $(BUILD)/wvac_slice/3_place.odb $(wvac_slice_COMMON) flow/lib/views.tcl FORCE
-	$(top_backend_stamp)
-$(TOP_DIR)/slice_placed/views_placed/wvac_slice_FF.lib: $(TOP_DIR)/slice_placed/stamps/views_FF
-	@mkdir -p $(TOP_DIR)/slice_placed/views_placed $(TOP_DIR)/slice_placed/logs
-	ln -sf ../../wvac_slice/3_place.odb $(TOP_DIR)/slice_placed/3_place.odb
-	$(wvac_slice_ENV) BLOCK_DIR=$(TOP_DIR)/slice_placed THREADS=$(TOP_BACKEND_THREADS) CORNER=FF \
-	  MACRO_LIBS_FF="$(MACRO_LIBS_wvac_slice)" $(TIME) -o $(TOP_DIR)/slice_placed/logs/views_FF.time \
-	  $(TOP_BACKEND_OPENROAD) flow/lib/views.tcl > $(TOP_DIR)/slice_placed/logs/views_FF.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/slice_placed/logs/views_FF.log; exit 1; }
+# SLICE ABSTRACT
+# The top was placed on the placed slice's abstract, which its database keeps. The routed slice's
+# abstract must give the same size, pins and blockages, or the top is floorplanned again.
+$(TOP_DIR)/slice_abstract.ok: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_VIEWS)/wvac_slice.lef
+	@mkdir -p $(@D)
+	@for lef in $^; do sed -n '/^MACRO/,/^END wvac_slice/p' $$lef > $(TOP_DIR)/$$(basename $$(dirname $$lef)).macro; done
+	@test -s $(TOP_DIR)/views.macro && test -s $(TOP_DIR)/views_placed.macro
+	@cmp -s $(TOP_DIR)/views_placed.macro $(TOP_DIR)/views.macro \
+	  || { echo "the routed slice's abstract differs from the placed one:"; diff $(TOP_DIR)/views_placed.macro $(TOP_DIR)/views.macro | head; exit 1; }
+	touch $@
 
 # CLOCK TREE
-$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/clock_tree.tcl \
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
     flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl FORCE
 	$(top_backend_stamp)
@@ -64,13 +58,48 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_backend_openroad,5_route,flow/wvac/detailed_route.tcl)
 
+# POST-ROUTE REPAIR
+# One round of repair on the routed top's extracted parasitics and an incremental detailed route, in
+# the slice's script. A route session that ends with code 3 has listed nets to reroute.
+TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
+  flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl
+$(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
+	$(top_backend_stamp)
+$(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
+	$(call top_backend_openroad,5_2_repair_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=1)
+	$(call top_backend_openroad,5_2_repair_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=1)
+	@rm -f $(TOP_DIR)/reports/repair_reroute.txt
+	@for attempt in 1 2 3; do \
+	  echo "post-route repair route, attempt $$attempt"; \
+	  status=0; $(TOP_BACKEND_ENV) REPAIR_STEP=route REPAIR_ROUND=1 $(TIME) -o $(TOP_DIR)/logs/5_2_repair_route$$attempt.time \
+	    $(TOP_BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(TOP_DIR)/logs/5_2_repair_route$$attempt.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { tail -20 $(TOP_DIR)/logs/5_2_repair_route$$attempt.log; exit 1; }; \
+	done; echo "the post-route repair's route still stopped on pin access after three attempts"; exit 1
+
 # FILL, FINAL DATABASE AND GDS
-# The GDS takes the slice's layout from the routed slice, so it waits for that run.
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_route.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/finish.tcl \
+# TOP_FINAL_SOURCE = repair takes the repaired database to the final stage, in a folder of its own
+# where 5_route.odb links to it, as for the slice. The GDS takes the slice's layout from the routed
+# slice, so it waits for that run.
+TOP_FINAL_SOURCE ?= repair
+TOP_FINAL_DB_route := $(TOP_DIR)/5_route.odb
+TOP_FINAL_DB_repair := $(TOP_DIR)/5_2_repair.odb
+TOP_FINAL_DIR := $(TOP_DIR)/final_from_$(TOP_FINAL_SOURCE)
+$(if $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)),,$(error TOP_FINAL_SOURCE must be route or repair, not $(TOP_FINAL_SOURCE)))
+
+$(TOP_DIR)/stamps/final: $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)) $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/finish.tcl \
     flow/lib/corners.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/stamps/final
+ifeq ($(TOP_FINAL_SOURCE),route)
 	$(call top_backend_openroad,6_final,flow/lib/finish.tcl)
+else
+	@rm -rf $(TOP_FINAL_DIR) && mkdir -p $(TOP_FINAL_DIR) $(TOP_DIR)/reports
+	@ln -s ../$(notdir $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE))) $(TOP_FINAL_DIR)/5_route.odb
+	@ln -s ../reports $(TOP_FINAL_DIR)/reports
+	$(call top_backend_openroad,6_final,flow/lib/finish.tcl,BLOCK_DIR=$(TOP_FINAL_DIR))
+	mv $(TOP_FINAL_DIR)/6_final.odb $(TOP_FINAL_DIR)/6_final.def $(TOP_FINAL_DIR)/6_final.v $(TOP_FINAL_DIR)/6_final.spef $(TOP_DIR)/
+endif
 
 $(TOP_DIR)/stamps/gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/lib/gds.py FORCE
 	$(top_backend_stamp)
@@ -82,9 +111,10 @@ runs/wvac_route.png: $(TOP_DIR)/6_final.odb flow/lib/image.py flow/lib/image_def
 	$(call top_backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
 	$(TOP_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(TOP_DIR)/logs/image_route.log 2>&1
 
-.PHONY: wvac-cts wvac-route_global wvac-route wvac-final wvac-gds
+.PHONY: wvac-cts wvac-route_global wvac-route wvac-repair wvac-final wvac-gds
 wvac-cts: $(TOP_DIR)/4_cts.odb
 wvac-route_global: $(TOP_DIR)/5_1_global_route.odb
 wvac-route: $(TOP_DIR)/5_route.odb
+wvac-repair: $(TOP_DIR)/5_2_repair.odb
 wvac-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v
 wvac-gds: $(TOP_DIR)/6_final.gds

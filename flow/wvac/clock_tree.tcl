@@ -147,6 +147,13 @@ adopt_region_cells
 detailed_placement {*}$detailed_placement_args
 estimate_parasitics -placement
 
+source flow/wvac/input_delay.tcl
+file delete $block_dir/reports/cts_input_paths.txt
+add_input_delays $block_dir/reports/cts_input_paths.txt
+adopt_region_cells
+detailed_placement {*}$detailed_placement_args
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 # The slices take most of the core, so the utilization limit is set above their share.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization -verbose
