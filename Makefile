@@ -118,7 +118,7 @@ $(eval $(call block_rules,wvac))
 
 # SLICE VIEWS FOR THE TOP
 # Abstract and slow timing model of the placed slice, for an early top.
-$(BUILD)/wvac_slice/stamps/views: $(BUILD)/wvac_slice/3_place.odb $(wvac_slice_COMMON) flow/lib/views.tcl FORCE
+$(BUILD)/wvac_slice/stamps/views: $(BUILD)/wvac_slice/3_place.odb $(wvac_slice_COMMON) flow/lib/views.tcl flow/lib/abstract.tcl FORCE
 	$(stamp)
 $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_PLACED_VIEWS)/wvac_slice_SS.lib &: $(BUILD)/wvac_slice/stamps/views
 	@mkdir -p $(SLICE_PLACED_VIEWS)

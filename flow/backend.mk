@@ -101,7 +101,7 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/stamps/gds
 # Each corner's timing model is written in a session of its own, because with several corners
 # loaded every model gets the slow corner's clock-to-output.
 $(SLICE_DIR)/stamps/final_views: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(wvac_slice_COMMON) \
-    flow/lib/final_views.tcl FORCE
+    flow/lib/final_views.tcl flow/lib/abstract.tcl FORCE
 	$(backend_stamp)
 SLICE_FINAL_VIEWS := $(addprefix $(SLICE_DIR)/views/wvac_slice,.lef _SS.lib _TT.lib _FF.lib)
 $(SLICE_FINAL_VIEWS) &: $(SLICE_DIR)/stamps/final_views

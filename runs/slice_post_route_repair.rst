@@ -184,7 +184,7 @@ repair round 2, routed and extracted     -41.3 / -1.8    -0.3 / +2.8
 In each round the repair reaches about zero on its own parasitics, and the incremental route, which
 gives the new and resized cells real wires, takes back up to 45 ps, by a different amount in each
 build. The stage therefore runs a second round (``REPAIR_ROUND=2`` in ``flow/lib/post_route_repair.tcl``, database
-``5_3_eco.odb``), which reads the first round's routed database on an extraction of its own, and the
+``5_3_repair.odb``), which reads the first round's routed database on an extraction of its own, and the
 final stage takes its database. The second round on the new grid inserted one buffer, one clone and
 22 hold buffers and swapped 18 cells' threshold voltage; its route went from 256 violations to none
 in four passes. The round took 11 minutes. On the old grid the second round ended worse than the
@@ -210,3 +210,72 @@ The second round's repair reported ``0 nets lost their wires to the ECO`` (the s
 cells, so the nets whose pins changed kept their old wires into the route. The router still ended
 with no marker, and the sign-off's LVS and routing checks passed on the result, but why the nets'
 signatures did not differ in that round was not found.
+
+The count was wrong, not the wires. The repair now counts nets by their pins and says how many had
+already lost their wires. In the next build it reported for the first round::
+
+    [INFO FLW-0122] 1241 nets changed their pins, 283 of them already without wires after the repair
+
+and for the second ``176 nets changed their pins, 37 of them already without wires``. The resizer drops
+the wires of the nets that it buffers, and the old message left those out. In the second round of the
+earlier build every changed net was of that kind, hence the 0.
+
+Margins and the slack given back by the route
+---------------------------------------------
+
+The slice was built again from the RTL on a new machine with the flow of commit ``490e6d1``, whose
+repair keeps 5 ps of setup and 20% of slew in hand (``flow/wvac_slice/repair.tcl``). Up to the routed
+database it gave the same figures as the earlier build (global route -7.2 ps, TNS -35). The repair
+reached its margin in both rounds, and both routes took it back and more:
+
+=====================================  ===============  ===============
+setup at SS / hold at FF (ps), flow    round 1          round 2
+=====================================  ===============  ===============
+before repair (routed, extracted)      -32.3 / -2.1     -34.7 / -16.5
+after repair (own estimate)            +5.0 / +1.6      +5.0 / +2.0
+routed and extracted                   -34.7 / -16.5    -54.1 / +2.2
+=====================================  ===============  ===============
+
+The last row of round 2 is the final stage's report. The routes took 26 and 25 minutes, the repair
+sessions 5. To find the cause, the first round's repaired database was timed at SS with the unchanged
+nets on its input's extraction and the changed nets on the placement estimate that the repair used
+(+0.2 ps, which matches the repair's report once legalized), and then with one cause at a time
+replaced by the routed and extracted result. Over the 38 endpoints that failed after the route:
+
+===========================================================  ==========================
+cause                                                        share of the failing TNS
+===========================================================  ==========================
+nets that the repair changed, placement estimate to routed   102.5%
+clock nets of the leaf split, estimate to routed             0.6%
+unchanged nets, extracted again (coupling, 119 rerouted)     -3.1%
+===========================================================  ==========================
+
+The placement estimate gave the changed nets 60% to 71% of their routed and extracted RC; the global
+route's estimate gave 92% to 136%. 24 of the 38 failures run through one net, ``net13131`` (a BUFx16f
+that the repair added, 43 loads and 69 fF, on the bank 0 request words), for -364.6 ps of TNS::
+
+    placement estimate   R 4,499 ohm   C 20.7 fF
+    global route         R 7,585 ohm   C 22.0 fF
+    routed, extracted    R 7,147 ohm   C 23.7 fF (12.7 fF coupling)
+
+Timed on the global route's estimate for the changed nets, the same database read -19.9 ps, which
+shows 58% of the loss in WNS and 80% in TNS before the detailed route. A repair pass on the changed nets'
+global routes was therefore tried: after legalization, the changed nets were routed globally, the whole
+design estimated from the global route, the extraction read again over it and the changed nets estimated
+once more, and the repair run again. The changed nets did not take the global route's estimate (setup read
++0.4 ps against the -19.9 of the study, and hold -16.3 ps at FF, as after the route), and the second design
+repair stopped on a net whose global route reached one of its four pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place4004/Y' and net 'net4003' at grid (62415, 32775): found route to 1 pins, expected 4
+
+The pass was taken out again and the stage is as in commit ``490e6d1``, so the slice's final layout is the
+one in the table above. A margin alone would have to be about 25 ps: the route cost 2.6 ps at the 90th
+percentile of the endpoints under 30 ps but 31.2 ps at the 99th. The fix stays open: timing the changed nets
+on their global routes with parasitics built outside the resizer (the study merged SPEF files), or keeping
+the repair from building buffers of 40 loads on the bank request paths.
+
+Not done: hold and the FF corner were not split by cause. 683 of the 1,241 changed nets kept their
+pins and changed only their driver's cell, yet lose their wires, because the signature holds the
+cell's name; they are routed again for nothing. The single-net estimator had no effect in a fresh
+session that had run no repair, which is why the cause study built its mixed parasitics as SPEF files
+instead, and inside the repair session it did not take the global route's estimate either.

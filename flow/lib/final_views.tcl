@@ -20,4 +20,6 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $views_dir/$
 # ABSTRACT
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
+  source flow/lib/abstract.tcl
+  cover_abstract $views_dir/$block.lef
 }
