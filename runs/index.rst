@@ -48,6 +48,13 @@ repair round 2, grid 5.4 um    slice  final          -41.3     -256      -1.8 FF
 repair round 2, row-end pairs  slice  sign-off       -0.4      -0.5      +2.6 FF    0         0    7,273       slice_post_route_repair.rst
 tie cases, frozen and ECO      top    RTL bench      --        --        --         --        --   --          eco_ties.rst
 word-rule ECO bench, synth     slice  synthesis      --        --        --         --        --   6,472       eco_bench.rst
+rebuild, repair margins        slice  global route   -7.2      -35       +0.2 FF    0         --   --          slice_post_route_repair.rst
+rebuild, repair round 1        slice  repair         -34.7     -454      -16.5 FF   --        0    --          slice_post_route_repair.rst
+rebuild, repair round 2        slice  final          -54.1     -989      +2.2 FF    0         0    --          slice_post_route_repair.rst
+rebuild, repair round 2        slice  sign-off       -54.1     -989      +2.3 FF    0         0    7,283       slice_post_route_repair.rst
+delay cells, placed views      top    clock tree     -26.1     -78       -72.7 FF   --        --   --          top_third_pass.rst
+delay cells, routed views      top    clock tree     -0.1      -0.1      -34.0 FF   --        --   --          top_third_pass.rst
+delay cells, routed views      top    global route   -397.8    -17,155   -39.7 FF   0         --   --          top_third_pass.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in

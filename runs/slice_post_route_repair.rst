@@ -148,7 +148,7 @@ Not checked
 - The IR drop is unchanged and was not worked on here.
 
 Post-route repair as the slice's final layout
---------------------------------------
+---------------------------------------------
 
 The final stage now takes the repaired database by default (``SLICE_FINAL_SOURCE ?= repair``, commit
 ``754120c``). The stage was run again in the slice's own build folder with the corrected script: the
@@ -161,7 +161,7 @@ ran on sampled windows. The top's second pass was built on this layout's views
 (runs/top_second_pass.rst).
 
 Second post-route repair round and the grid at the row ends
----------------------------------------------
+-----------------------------------------------------------
 
 On a new machine the slice was built again from the RTL with the committed flow. On the old grid the
 rebuild gave the same figures as before at every stage that was compared: global route -12.9 ps
@@ -174,11 +174,11 @@ The same build with the M5 pairs at the channel row ends (runs/slice_ir.rst) gav
 flow's report (SS setup, FF hold)     grid 5.4 um     pairs at ends
 ====================================  ==============  ==============
 global route, after repair            -12.9 / +2.7    -7.2 / +0.2
-repair round 1, before repair            -31.7 / -11.8   -32.3 / -2.1
-repair round 1, after repair             +0.3 / +1.0     +0.2 / +1.6
-repair round 1, routed and extracted     -25.3 / -2.5    -43.1 / -13.5
-repair round 2, after repair             0.0 / -1.6      +0.1 / +2.4
-repair round 2, routed and extracted     -41.3 / -1.8    -0.3 / +2.8
+repair round 1, before repair         -31.7 / -11.8   -32.3 / -2.1
+repair round 1, after repair          +0.3 / +1.0     +0.2 / +1.6
+repair round 1, routed and extracted  -25.3 / -2.5    -43.1 / -13.5
+repair round 2, after repair          0.0 / -1.6      +0.1 / +2.4
+repair round 2, routed and extracted  -41.3 / -1.8    -0.3 / +2.8
 ====================================  ==============  ==============
 
 In each round the repair reaches about zero on its own parasitics, and the incremental route, which

@@ -88,7 +88,7 @@ Timing that touches the bank macros rests on their typical-only view and is an e
 are the IR drop and the power, which take 2 mW for each macro.
 
 Post-route repair, first run
---------------------
+----------------------------
 
 A post-route repair stage on the routed database was written to mend the small misses (``make wvac_slice-repair``,
 ``flow/lib/post_route_repair.tcl``): it extracts the routed slice, repairs slew, setup (with the merge and bank

@@ -1,5 +1,5 @@
 Top second pass: clock balance, grid over the slices, slice after post-route repair
-=================================================================
+===================================================================================
 
 The top was built again from its floorplan on the views of the slice's repaired layout (the slice's final
 stage now takes the repaired database by default, runs/slice_post_route_repair.rst), with three changes called for by

@@ -14,15 +14,14 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR and clock figures come from its
-final layout after two ECO rounds with M5 pairs at the bank channels' row ends, the flow of the commit that
-records them (runs/slice_eco.rst, runs/slice_ir.rst); the layout target rows come from the earlier final layouts
-of the flows of commits `f2226f2` (slice) and `10300e3` (top). The top's figures come from its first pass, the
-flow of commit `10300e3` on the routed slice's views (runs/top_port_buffers.rst, runs/top_first_pass.rst). Its
-second pass, on the ECO layout's views with the flow of commit `754120c`, stopped in its detailed route
-(runs/top_second_pass.rst), and only its grid analysis is quoted below. The sign-off figures of both levels come from full runs on
-the frozen RTL. The design is not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is.
-Both levels have a GDS and a full run in both modes; every miss is listed in signoff/pending.
+Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR, clock and sign-off
+figures come from its rebuild with the flow of commit `490e6d1` on this machine, signed off in full
+(runs/slice_post_route_repair.rst); the layout target rows come from the earlier final layouts of the flows of
+commits `f2226f2` (slice) and `10300e3` (top). The top's sign-off figures still come from its first pass, the
+flow of commit `10300e3` (runs/top_first_pass.rst). Its third pass, with the flow of this commit on the rebuilt
+slice's views, reached its global route (runs/top_third_pass.rst); the rows that quote it say so. The design is
+not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is. Every miss is listed in
+signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,13 +35,13 @@ Both levels have a GDS and a full run in both modes; every miss is listed in sig
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -0.4 ps, 2 endpoints on one input path (after two ECO rounds) | runs/slice_eco.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | +2.6 ps (met) | runs/slice_eco.rst, slice sign-off |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +60.9 / +77.3 ps (flow, extracted, final layout) | flow's final report |
+| slice setup at SS, 889 ps, extracted | no miss | -54.1 ps, 36 endpoints (bank 0 request words); the post-route repair's route took back 59 ps | runs/slice_post_route_repair.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | +2.3 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.6 / +76.9 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
-| slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | runs/slice_ir.rst, slice sign-off |
+| slice static IR drop | 1% (the slice's share of 3%) | 0.67% (met; estimate, 2 mW a macro) | slice sign-off |
 | top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate, first pass); 1.23% and 1.02% in an analysis of the first pass's layout with the second pass's grid, not a sign-off figure | runs/top_first_pass.rst, runs/top_second_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | 37.4 ps; 56.7 ps (both met) | runs/slice_eco.rst, slice sign-off |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers met; clock slew 65.5 ps at TT on 6 of 7,191 pins, at a leaf split by the post-route repair | slice sign-off |
 | top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
 | top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
 | top global-route overflow | none | 0 | runs/top_first_pass.rst |
@@ -74,35 +73,43 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its final layout ends in SIGNOFF OPEN with
-  25 checks passing and two misses in signoff/pending: setup -0.4 ps on 2 endpoints of one input path, and
-  3 data pins at 0.3215 ns against 0.32 ns at FF. The top's full run (runs/top_first_pass.rst) ends in SIGNOFF FAIL with 21 checks passing, DRC and LVS
-  among them, and fails slack (setup -111.2 ps,
-  hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew 83.1 ps, clock slew 220.6 ps), ir (5.65%
-  and 5.17% against the top's 2% share), equiv and rtl, each in signoff/pending. The equiv and rtl misses came from the 16 slice scan inputs that
-  the flow rewires; with those pins held at 0 in the functional comparison ([[inserted]] hold, since its ports
-  entry takes only the top's ports), equiv passed 7 of 7 items and rtl proved all 10,550 registers in runs of
-  those two checks alone on the first pass's netlist (commit `31a121a`).
-- The top's second pass (runs/top_second_pass.rst) balances the port registers' clocks and the slice feed
-  again on the global route's wires and puts M7 straps at 2.16 um over the slices. At global route it gave
-  setup -16.6 ps at SS and register skew 128.7 ps (first pass -81.5 ps and 180 ps), but the fragment inputs'
-  hold at FF stayed at -28.7 ps, since the balance is set at SS only. Its detailed route was cut off with its
-  machine, so it has no GDS or sign-off run. The slice has since changed (new grid, second ECO round), so the
-  top is to be built again on the new slice's views.
-- The slice's final stage takes the second ECO round's database (each round repairs on extracted parasitics
-  and routes the changes incrementally; the first also splits the wide clock leaves); the routed database stays
-  selectable with `SLICE_FINAL_SOURCE=route`. The incremental route takes back up to 45 ps of the repair's setup,
-  by a different amount in each build: on the old grid the second round ended at -41.3 ps, worse than the first.
-  The second round's repair also reported no changed net although it inserted 24 cells; LVS and the routing
-  check passed on the result, and the cause is not known (runs/slice_eco.rst).
-- Both levels are near twice the specification's size estimates (see the plan's sizing section). The locked cell
-  limits are twice the estimates and allow both; signoff/pending lists the difference.
+- Neither level is signed off. The slice's full run on its rebuilt final layout ends in SIGNOFF FAIL with 25 checks
+  passing: setup misses by 54.1 ps on 36 endpoints (bank 0 request words) and 6 clock pins reach 65.5 ps of
+  slew at TT, both in signoff/pending, and the electrical row for the three slew pins of the earlier build no
+  longer matched a miss (data slew now passes). A second run with signoff/pending brought up to date was
+  started; runs/slice_post_route_repair.rst gives its verdict. The same flow gave -0.4 ps on the earlier
+  machine: the post-route repair times the nets that it changes on a placement estimate 30 to 40% short of
+  their routed wires, so its route takes back 40 to 60 ps, and one buffer of 43 loads carries most of it. A
+  repair pass on the changed nets' global routes stopped with RSZ-0074 and was taken out; the fix is open.
+- The top's recorded sign-off is still its first pass (runs/top_first_pass.rst): SIGNOFF FAIL with 21 checks
+  passing, failing slack (setup -111.2 ps, hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew
+  83.1 ps, clock slew 220.6 ps), ir (5.65% and 5.17%), equiv and rtl, each in signoff/pending. The third pass
+  (runs/top_third_pass.rst) reached its global route only; its tree on the rebuilt slice's
+  views came to 637 ps of mean latency at SS (735 in the second pass), with the slice pins' lead within 10 ps of
+  the views' insertion at SS and FF, fragment setup -8.0 ps at SS and hold -7.8 ps at FF after the tree's
+  repair. Its global route had no overflow, but the hold repair's own legalization failed on 409 cells
+  (DPL-0036) and the stage ended without a database, so the third pass has no routed top.
+- The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
+  capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
+  now share the window input by input, but the top's latency (637 ps at SS) leaves little; a trunk with the
+  tree builder below its taps, at about 450 ps, is planned and not built.
+- The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
+  both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
+  frozen one, over twice the plan's estimate, and its layout, configurations' layout entries and hand-off
+  views are not built. The tie run stands as a second bench, since the design's bench holds the most runs
+  that it may; it does not count at a release until it joins the design's own list.
+- `make signoff` now runs three jobs and records both sign-off runs, but it has not been run in one piece:
+  the figures here come from its stages run one at a time. On this machine the slice alone took 2 hours
+  42 minutes to its views, and a whole run would take about 7 hours 20 minutes against the 5 hours aimed at
+  (runs/build_schedule.rst).
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
-  could not reach an east port within the port's functional budget.
+  could not reach an east port within the port's functional budget. The top's chain segments are not yet ordered
+  so that scan hops stay short.
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
+- DRC runs on sampled windows, and the scan shift check is zero-delay.
 
 ## Tools
 
@@ -114,9 +121,10 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
 
     make ci                  # the test command: bench, flow through global placement, early sign-off, checks
     make wvac_slice-place    # slice from synthesis through placement
-    make wvac-place          # top, with the slice's placed views
-    make wvac_slice-final    # slice clock tree, routing, fill, GDS and its views for the top
-    make wvac-gds            # top back end on the routed slice's views, to GDS
+    make wvac-place          # top, on the slice's placed views
+    make wvac_slice-final    # slice clock tree, routing, post-route repair, fill, GDS and its views for the top
+    make wvac-gds            # top back end on the routed slice's views, with its post-route repair, to GDS
+    make eco-source          # the compare-rule ECO's patched copy under build/eco/src
     make signoff             # both levels to GDS, signoff on each, and the project's own checks
     make scan-shift flat-timing targets xcheck latency   # the project's own checks
     python3 model/test_model.py
