@@ -279,3 +279,20 @@ pins and changed only their driver's cell, yet lose their wires, because the sig
 cell's name; they are routed again for nothing. The single-net estimator had no effect in a fresh
 session that had run no repair, which is why the cause study built its mixed parasitics as SPEF files
 instead, and inside the repair session it did not take the global route's estimate either.
+
+Sign-off of the rebuilt slice
+-----------------------------
+
+The full run of ``signoff/wvac_slice.toml`` (``-j 6 --record``, 42 minutes) on the rebuilt final layout
+failed electrical only where the pending row for the three slew pins of the earlier build no longer matched a
+miss, so data slew now passes with the repair's 20% margin. With that row taken out and the two new misses
+listed, the run again (33 minutes) ended::
+
+    SIGNOFF OPEN wvac_slice (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.054086 ns (at least 0), u_crossbar.g_bank[0].bank_pending[2]$_DFFE_PP_/QN to g_bank[0].u_bank.request_word[5]$_DFF_P_/D; 36 of 15327 endpoints miss, by 0.9886 ns in all
+    fail slew/func/TT: 65.486 ps (at most 60), g_bank[3].u_bank.request_valid$_SDFF_PN0_/CLK; 6 of 7191 pins over
+
+Hold passed at every corner (+2.3 ps at FF), and so did DRC, LVS, routing, equivalence, IR (0.67%) and
+the port registers' skew. The register ``request_valid`` hangs on ``clknet_leaf_64_clk_regs_split2``, a
+clone of a leaf whose 20 registers spread over 91.9 um; the clones stand beside the leaf buffer, so this one
+drives a long wire to its group.

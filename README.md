@@ -73,11 +73,9 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its rebuilt final layout ends in SIGNOFF FAIL with 25 checks
-  passing: setup misses by 54.1 ps on 36 endpoints (bank 0 request words) and 6 clock pins reach 65.5 ps of
-  slew at TT, both in signoff/pending, and the electrical row for the three slew pins of the earlier build no
-  longer matched a miss (data slew now passes). A second run with signoff/pending brought up to date was
-  started; runs/slice_post_route_repair.rst gives its verdict. The same flow gave -0.4 ps on the earlier
+- Neither level is signed off. The slice's full run on its rebuilt final layout ends in SIGNOFF OPEN with 26
+  checks passing: setup misses by 54.1 ps on 36 endpoints (bank 0 request words) and 6 clock pins reach 65.5 ps
+  of slew at TT, both in signoff/pending; data slew now passes (runs/slice_post_route_repair.rst). The same flow gave -0.4 ps on the earlier
   machine: the post-route repair times the nets that it changes on a placement estimate 30 to 40% short of
   their routed wires, so its route takes back 40 to 60 ps, and one buffer of 43 loads carries most of it. A
   repair pass on the changed nets' global routes stopped with RSZ-0074 and was taken out; the fix is open.
