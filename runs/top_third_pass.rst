@@ -83,13 +83,25 @@ Setup repair worked on all 1,703 failing endpoints, removed 422 buffers and stop
 ``capture_word[895]`` at -18.5 ps (RSZ-0062). Hold repair then found 2,740 endpoints, and its own
 legalization, at the placer's default reach of 500 sites and 100 rows rather than the flow's 120 um, failed
 on 406 of its hold buffers and 3 rebuffers (DPL-0036 at the ``repair_timing -hold`` line), which stopped the
-stage after 55 minutes without a database. The input station's region held 13,484 cells on 20% of its area after
-the tree, so the region's density is not the cause; where the 409 cells stood was not found, because the
-session wrote no database. The pass ends here, with no routed top, GDS or sign-off run.
+stage after 55 minutes without a database. The stage was run again from the same tree database in a scratch folder, with the hold repair's error
+caught so that the database was written. It failed on the same 409 cells, and every one of them stood in the
+west region within 20 um of the fragment pins, outside the input station's group::
+
+    hold27101 BUFx2_ASAP7_75t_R (10.3, 122.8) group=- loads=u_input_station.capture_pixel[68]$_DFF_P_/SI
+    hold27077 BUFx2_ASAP7_75t_R (2.8, 124.2)  group=- loads=hold22730/A
+    rebuffer25151 BUFx6f_ASAP7_75t_L (2.0, 118.3) group=- loads=rebuffer25150/A place15059/A capture_bank[54]$_DFF_P_/SI
+
+They are hold buffers on the scan hops between neighbouring capture registers, which the flow's SDC times in
+the functional clock because ``scan_en`` is free, many of them in chains of hold buffers. The station's
+region covers the whole west region, and the flow adds new cells to its group only after each repair
+(``adopt_region_cells``), so inside the repair these cells are outside the group, and its legalization must
+move them out of the region, more than its 27 um reach. The pass ends here, with no routed top, GDS or
+sign-off run. The fix is to hold the repair's new cells in the station's group before it legalizes, or to
+give the scan hops enough wire or delay that their hold at FF needs no chains.
 
 Not checked
 -----------
 
 - Whether setup repair's 422 removed buffers included fragment delay cells.
-- Where the 409 unplaced cells stood, and whether a larger displacement or another repair order places them.
+- Whether holding the new cells in the station's group places them.
 - Anything after the global route's repair.

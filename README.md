@@ -85,8 +85,9 @@ Open:
   (runs/top_third_pass.rst) reached its global route only; its tree on the rebuilt slice's
   views came to 637 ps of mean latency at SS (735 in the second pass), with the slice pins' lead within 10 ps of
   the views' insertion at SS and FF, fragment setup -8.0 ps at SS and hold -7.8 ps at FF after the tree's
-  repair. Its global route had no overflow, but the hold repair's own legalization failed on 409 cells
-  (DPL-0036) and the stage ended without a database, so the third pass has no routed top.
+  repair. Its global route had no overflow, but the hold repair's own legalization failed on 409 hold buffers on
+  the capture registers' scan hops (DPL-0036): they stand inside the input station's region and join its
+  group only after the repair, so the repair must move them out of it. The third pass has no routed top.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
   now share the window input by input, but the top's latency (637 ps at SS) leaves little; a trunk with the
