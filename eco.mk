@@ -40,3 +40,143 @@ eco-synth: $(ECO_SRC)/.patched
 	  LIB_DIR=$(ECO_SYNTH)/lib RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" wvac_slice-synth
 	grep -H "cells$$" $(ECO_SYNTH)/frozen/wvac_slice/reports/synth_stat.txt \
 	  $(ECO_SYNTH)/patched/wvac_slice/reports/synth_stat.txt
+
+# LAYOUT ECO OF THE SLICE
+# The patched netlist's changed cones are copied into the routed frozen slice, placed with every other
+# cell locked, and only the changed nets are routed again. Each OpenROAD session is pinned at ECO_THREADS, which the
+# stamps include.
+.PHONY: eco-slice-cones eco-slice-place eco-slice-check eco-slice-estimate eco-slice-repair-probe eco-slice-equiv eco-slice-global-route eco-slice-route eco-slice
+ECO_THREADS ?= 3
+ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_SLICE := $(ECO_DIR)/wvac_slice
+ECO_START := $(BUILD)/wvac_slice
+ECO_NETLIST := $(ECO_SYNTH)/patched/wvac_slice/1_synth.v
+ECO_ENV = $(wvac_slice_ENV) BLOCK_DIR=$(ECO_SLICE) THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
+  MACRO_LIBS_FF="$(MACRO_LIBS_wvac_slice)" MACRO_LIBS_TT="$(MACRO_LIBS_wvac_slice)"
+ECO_COMMON = $(wvac_slice_COMMON) flow/lib/corners.tcl flow/wvac_slice/eco.tcl
+
+# $(call eco_stamp[,FILES]) also hashes FILES, which are read but not made here. The frozen slice's
+# routed database is one: the ECO starts from it as signed off and must never rebuild it.
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ echo "THREADS=$(ECO_THREADS)"; sha256sum $(filter-out FORCE,$^) $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call eco_openroad,LOG,STEP[,VARIABLES])
+define eco_openroad
+	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
+	$(ECO_ENV) ECO_STEP=$(2) $(3) $(TIME) -o $(ECO_SLICE)/logs/$(1).time $(ECO_OPENROAD) flow/wvac_slice/eco.tcl \
+	  > $(ECO_SLICE)/logs/$(1).log 2>&1 || { tail -20 $(ECO_SLICE)/logs/$(1).log; exit 1; }
+endef
+
+# PATCHED NETLIST
+# The synthesis runs in its own build folder as in eco-synth, and Yosys is run again only when that
+# folder's stamp changes. The stamp here follows the netlist's content.
+$(ECO_SLICE)/stamps/synth: FORCE | $(ECO_SRC)/.patched
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_SYNTH)/patched THREADS=$(ECO_THREADS) \
+	  LIB_DIR=$(ECO_SYNTH)/lib RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" wvac_slice-synth
+	$(call eco_stamp,$(ECO_NETLIST))
+$(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/synth
+	cp $(ECO_NETLIST) $@
+
+# CONES
+# The cone finder proves with z3 every match that rests on simulation.
+$(ECO_SLICE)/stamps/netlist: $(ECO_COMMON) FORCE
+	$(call eco_stamp,$(ECO_START)/6_final.odb)
+$(ECO_SLICE)/6_0_start.txt: $(ECO_SLICE)/stamps/netlist
+	$(call eco_openroad,6_0_netlist,netlist)
+
+$(ECO_SLICE)/stamps/cones: $(ECO_SLICE)/1_synth.v $(ECO_SLICE)/6_0_start.txt flow/lib/eco_cones.py FORCE
+	$(eco_stamp)
+$(ECO_SLICE)/eco_edits.txt: $(ECO_SLICE)/stamps/cones
+	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports $(ECO_SLICE)/proof
+	$(TIME) -o $(ECO_SLICE)/logs/6_0_cones.time python3 flow/lib/eco_cones.py \
+	  --liberty $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) --netlist $(ECO_SLICE)/1_synth.v \
+	  --start $(ECO_SLICE)/6_0_start.txt --edits $@ --report $(ECO_SLICE)/reports/eco_cones.txt \
+	  --proofs $(ECO_SLICE)/proof --ignore 'scan_out*' > $(ECO_SLICE)/logs/6_0_cones.log 2>&1 \
+	  || { tail -20 $(ECO_SLICE)/logs/6_0_cones.log; exit 1; }
+
+# EDIT AND PLACEMENT
+$(ECO_SLICE)/stamps/edit: $(ECO_SLICE)/eco_edits.txt $(ECO_COMMON) FORCE
+	$(call eco_stamp,$(ECO_START)/6_final.odb)
+$(ECO_SLICE)/6_2_place.odb: $(ECO_SLICE)/stamps/edit
+	$(call eco_openroad,6_1_edit,edit)
+
+# CHECK OF THE EDITS
+# The cone finder, run again on the placed database, must find nothing left to change.
+$(ECO_SLICE)/6_0_6_2_place.txt: $(ECO_SLICE)/6_2_place.odb
+	$(call eco_openroad,6_2_netlist,netlist,ECO_LIST=6_2_place)
+$(ECO_SLICE)/reports/eco_recheck.txt: $(ECO_SLICE)/6_0_6_2_place.txt $(ECO_SLICE)/1_synth.v flow/lib/eco_cones.py
+	$(TIME) -o $(ECO_SLICE)/logs/6_2_recheck.time python3 flow/lib/eco_cones.py \
+	  --liberty $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) --netlist $(ECO_SLICE)/1_synth.v \
+	  --start $(ECO_SLICE)/6_0_6_2_place.txt --edits $(ECO_SLICE)/recheck_edits.txt --report $@.new \
+	  --proofs $(ECO_SLICE)/proof_recheck --ignore 'scan_out*' --expect-equal > $(ECO_SLICE)/logs/6_2_recheck.log 2>&1 \
+	  || { tail -20 $(ECO_SLICE)/logs/6_2_recheck.log; exit 1; }
+	mv $@.new $@
+
+# EQUIVALENCE
+# Yosys compares the placed netlist with the patched synthesis netlist, flip-flop by flip-flop.
+$(ECO_SLICE)/6_2_place.v: $(ECO_SLICE)/6_2_place.odb
+	$(call eco_openroad,6_2_verilog,netlist,ECO_LIST=6_2_place ECO_VERILOG=1)
+$(ECO_SLICE)/reports/eco_equiv.txt: $(ECO_SLICE)/6_2_place.v $(ECO_SLICE)/1_synth.v flow/lib/eco_equiv.tcl
+	LIB_DIR=$(LIB_DIR) MACRO_LIBS_SS="$(MACRO_LIBS_wvac_slice)" EQUIV_GOLD=$(ECO_SLICE)/1_synth.v \
+	  EQUIV_GATE=$(ECO_SLICE)/6_2_place.v EQUIV_REPORT=$@.new $(TIME) -o $(ECO_SLICE)/logs/6_2_equiv.time \
+	  yosys -q -l $(ECO_SLICE)/logs/6_2_equiv.log -c flow/lib/eco_equiv.tcl || { tail -20 $(ECO_SLICE)/logs/6_2_equiv.log; exit 1; }
+	mv $@.new $@
+
+# Both sides on placement estimates, for a first look before routing.
+$(ECO_SLICE)/reports/eco_estimate_after.txt: $(ECO_SLICE)/6_2_place.odb
+	$(call eco_openroad,6_2_estimate_before,report,ECO_SIDE=before ECO_ESTIMATE=placement)
+	$(call eco_openroad,6_2_estimate_after,report,ECO_SIDE=after ECO_ESTIMATE=placement)
+
+# One repair round on the placed ECO, as a probe beside the stage: its database is not routed.
+$(ECO_SLICE)/reports/eco_repair_estimate.txt: $(ECO_SLICE)/6_2_place.odb flow/wvac_slice/eco_repair.tcl
+	@mkdir -p $(ECO_SLICE)/logs
+	$(ECO_ENV) $(TIME) -o $(ECO_SLICE)/logs/6_2_repair.time $(ECO_OPENROAD) flow/wvac_slice/eco_repair.tcl \
+	  > $(ECO_SLICE)/logs/6_2_repair.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/6_2_repair.log; exit 1; }
+
+# GLOBAL ROUTE
+$(ECO_SLICE)/stamps/global_route: $(ECO_SLICE)/6_2_place.odb $(ECO_COMMON) flow/wvac_slice/route.tcl FORCE
+	$(eco_stamp)
+$(ECO_SLICE)/6_3_global_route.odb: $(ECO_SLICE)/stamps/global_route
+	$(call eco_openroad,6_3_global_route,global_route)
+
+# DETAILED ROUTE
+# A session that ends with code 3 has listed unchanged nets that lost their wires to pin access
+# (DRT-1231), and is run again, twice at most.
+$(ECO_SLICE)/stamps/route: $(ECO_SLICE)/6_3_global_route.odb $(ECO_COMMON) FORCE
+	$(eco_stamp)
+$(ECO_SLICE)/6_4_route.odb: $(ECO_SLICE)/stamps/route
+	@rm -f $(ECO_SLICE)/reports/eco_reroute.txt
+	@for attempt in 1 2 3; do \
+	  echo "ECO route, attempt $$attempt"; \
+	  status=0; $(ECO_ENV) ECO_STEP=route $(TIME) -o $(ECO_SLICE)/logs/6_4_route$$attempt.time $(ECO_OPENROAD) \
+	    flow/wvac_slice/eco.tcl > $(ECO_SLICE)/logs/6_4_route$$attempt.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { tail -20 $(ECO_SLICE)/logs/6_4_route$$attempt.log; exit 1; }; \
+	done; echo "the ECO route still stopped on pin access after three attempts"; exit 1
+
+# FILL, EXTRACTION AND TIMING
+# Extraction has a session of its own, because it rewrites the wires of the database it reads.
+$(ECO_SLICE)/stamps/final: $(ECO_SLICE)/6_4_route.odb $(ECO_COMMON) FORCE
+	$(eco_stamp)
+$(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final.v $(ECO_SLICE)/6_final.def &: $(ECO_SLICE)/stamps/final
+	$(call eco_openroad,6_final,final)
+$(ECO_SLICE)/6_final.spef: $(ECO_SLICE)/6_final.odb
+	$(call eco_openroad,6_extract,extract)
+$(ECO_SLICE)/stamps/report: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final.spef $(ECO_COMMON) FORCE
+	$(call eco_stamp,$(ECO_START)/6_final.odb $(ECO_START)/6_final.spef)
+$(ECO_SLICE)/reports/eco_timing_after.txt: $(ECO_SLICE)/stamps/report
+	$(call eco_openroad,6_report_before,report,ECO_SIDE=before)
+	$(call eco_openroad,6_report_after,report,ECO_SIDE=after)
+
+eco-slice-cones: $(ECO_SLICE)/eco_edits.txt
+eco-slice-place: $(ECO_SLICE)/6_2_place.odb
+eco-slice-check: $(ECO_SLICE)/reports/eco_recheck.txt
+eco-slice-estimate: $(ECO_SLICE)/reports/eco_estimate_after.txt
+eco-slice-repair-probe: $(ECO_SLICE)/reports/eco_repair_estimate.txt
+eco-slice-equiv: $(ECO_SLICE)/reports/eco_equiv.txt
+eco-slice-global-route: $(ECO_SLICE)/6_3_global_route.odb
+eco-slice-route: $(ECO_SLICE)/6_4_route.odb
+eco-slice: $(ECO_SLICE)/reports/eco_timing_after.txt
