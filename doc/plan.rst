@@ -594,6 +594,19 @@ abstract is the same, so no stage runs twice. The detailed router peaks near 12 
 memory side by side. Each session's wall time and peak memory are in its ``.time`` file under the build's logs,
 and ``scripts/stage_times.py`` collects them.
 
+Repair on routed data
+---------------------
+
+Each level's routed database is repaired once more on its own extraction, and the changes are routed
+incrementally; the slice runs two such rounds. A net that a round changes has no extraction until it is
+routed, so the resizer estimates it from its placement. On the slice that estimate gave the changed nets 60 to
+71% of their routed RC, so the slice's rounds scale the signal wire estimate by 1.5 in resistance and 1.15 in
+capacitance. The top's rounds use the plain estimate until the factors have been measured there.
+
+The top's input station is fenced into the west region. The resizer legalizes its own new cells, which join
+no group, so the top's flow lifts the region while the resizer runs and sets it again afterwards, with every
+cell then inside it in its group.
+
 
 ECO
 ===

@@ -43,3 +43,28 @@ minutes of post-route repair, 10 of final stage and 63 of sign-off after the sli
 the top's 66 minutes of tree and global route, it would come to about 7 hours 20 minutes, well over the 5
 hours that the schedule aims at. The slice's detailed route and the two repair rounds (about 2 hours) are
 where it must be cut.
+
+Top back end, fourth pass
+-------------------------
+
+The top's back end then ran to its GDS on the same machine, at 8 threads, while the slice's post-route repair
+(6 threads) and its sign-off ran beside it:
+
+=================================  =========  ==========  =========
+stage                              level      wall (min)  peak (GB)
+=================================  =========  ==========  =========
+global route and repair            top        54.8        3.2
+detailed route                     top        52.9        9.2
+post-route repair, extraction      top        1.1         0.4
+post-route repair, repair          top        7.1         3.3
+post-route repair, route           top        31.4        9.3
+final stage                        top        9.6         4.7
+GDS                                top        0.8         1.3
+sign-off (``-j 10``)               top        56.1        14.8
+sign-off (``-j 6``)                slice      36.2        6.9
+=================================  =========  ==========  =========
+
+With these, the top takes about 2 hours 40 minutes from its clock tree to its GDS and another hour to sign
+off, after the slice's 2 hours 42 minutes to its views: about 6 hours 20 minutes for a whole ``make signoff``,
+still over the 5 hours aimed at. The top's global-route stage and both levels' detailed routes are the
+largest items.

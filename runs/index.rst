@@ -55,10 +55,18 @@ rebuild, repair round 2        slice  sign-off       -54.1     -989      +2.3 FF
 delay cells, placed views      top    clock tree     -26.1     -78       -72.7 FF   --        --   --          top_third_pass.rst
 delay cells, routed views      top    clock tree     -0.1      -0.1      -34.0 FF   --        --   --          top_third_pass.rst
 delay cells, routed views      top    global route   -397.8    -17,155   -39.7 FF   0         --   --          top_third_pass.rst
+scaled estimate, round 1      slice  repair         -33.5     -423      -13.6 FF   --        0    --          slice_post_route_repair.rst
+scaled estimate, round 2      slice  final          -25.5     -141      +3.4 FF    0         0    --          slice_post_route_repair.rst
+scaled estimate, round 2      slice  sign-off       -25.5     -141      +3.6 FF    0         0    7,283       slice_post_route_repair.rst
+global route margin 30 ps     slice  global route   -36.1     -2,125    +5.7 FF    0         --   --          slice_post_route_repair.rst
+region lifted for repair      top    global route   -44.3     -3,700    -20.3 FF   0         --   --          top_fourth_pass.rst
+region lifted for repair      top    route          -68.2     -8,717    -37.2 FF   0         0    --          top_fourth_pass.rst
+region lifted for repair      top    sign-off       -87.6     -13,550   -25.4 FF   0         0    7,405       top_fourth_pass.rst
+compare-rule ECO, placed       slice  placement      -580.8    -302,030  +0.9 FF    --        --   --          eco_layout.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
-Hold is the worst at FF after repair; the top's global-route rows are before repair, which was stopped in
-both. The top's second pass stopped in its detailed route when its machine was shut down; its clock-tree
+Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
+both. The fourth pass's global-route row is after its repair, and its route row is before the post-route repair. The top's second pass stopped in its detailed route when its machine was shut down; its clock-tree
 row's hold is the fragment inputs' worst. In the slice's first pass the detailed route was stopped in its third iteration (3,553 violations after
 the second) and no routed database was kept; the second pass routed with no marker left. The sign-off row's
 figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area.

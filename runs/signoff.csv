@@ -4,33 +4,33 @@ wvac,bench_cycles,3170
 wvac,bench_drain_beats_per_cycle,1
 wvac,bench_steady_end_ns,2404.3
 wvac,bench_steady_start_ns,356.934
-wvac,cell_area_um2,7319.44
+wvac,cell_area_um2,7405.08
 wvac,core_area_um2,111721
 wvac,die_area_um2,112929
 wvac,excepted_endpoints,874
 wvac,exceptions,16
-wvac,hold_slack_ns,-0.067478
+wvac,hold_slack_ns,-0.025379
 wvac,max_delays_ns,15.889
 wvac,period_ns,0.889
-wvac,power_mw,391.994
-wvac,setup_slack_ns,-0.111221
+wvac,power_mw,392.504
+wvac,setup_slack_ns,-0.087636
 wvac,synth_cells,27679
 wvac,timed_endpoints,53828
-wvac,wire_length_um,985245
+wvac,wire_length_um,989472
 wvac_slice,bench_aligned_vectors_per_cycle,1
 wvac_slice,bench_cycles,3170
 wvac_slice,bench_drain_beats_per_cycle,1
 wvac_slice,bench_steady_end_ns,2404.3
 wvac_slice,bench_steady_start_ns,356.934
-wvac_slice,cell_area_um2,7282.59
+wvac_slice,cell_area_um2,7283.02
 wvac_slice,core_area_um2,17293.5
 wvac_slice,die_area_um2,17777.8
 wvac_slice,excepted_endpoints,0
 wvac_slice,exceptions,4
-wvac_slice,hold_slack_ns,0.002288
+wvac_slice,hold_slack_ns,0.003621
 wvac_slice,period_ns,0.889
-wvac_slice,power_mw,86.9408
-wvac_slice,setup_slack_ns,-0.054086
+wvac_slice,power_mw,86.9447
+wvac_slice,setup_slack_ns,-0.025493
 wvac_slice,synth_cells,44786
 wvac_slice,timed_endpoints,30918
-wvac_slice,wire_length_um,485300
+wvac_slice,wire_length_um,485218

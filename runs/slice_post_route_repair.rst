@@ -296,3 +296,91 @@ Hold passed at every corner (+2.3 ps at FF), and so did DRC, LVS, routing, equiv
 the port registers' skew. The register ``request_valid`` hangs on ``clknet_leaf_64_clk_regs_split2``, a
 clone of a leaf whose 20 registers spread over 91.9 um; the clones stand beside the leaf buffer, so this one
 drives a long wire to its group.
+
+Scaled wire estimate for the changed nets
+-----------------------------------------
+
+The post-route repair now estimates the nets that it changes with the signal wire RC scaled by 1.5 in
+resistance and 1.15 in capacitance (``repair_wire_scale`` in ``flow/wvac_slice/repair.tcl``), from the study
+above: the placement estimate gave the changed nets 60 to 71% of their routed RC, and ``net13131`` 63% of
+its resistance and 87% of its capacitance. Unchanged nets keep their extraction::
+
+    [INFO FLW-0162] changed nets estimated at 0.04847 kohm/um and 0.1993 fF/um (x1.5, x1.15)
+
+The stage ran again from the rebuild's routed database (global route and detailed route as above), in a
+build folder of its own, at 6 threads:
+
+=====================================  ===============  ===============  ===============  ===============
+setup at SS / hold at FF (ps), flow    round 1, before  round 1, after   round 2, after   final
+=====================================  ===============  ===============  ===============  ===============
+placement estimate (commit 490e6d1)    -32.3 / -2.1     -34.7 / -16.5    +5.0 / +2.0      -54.1 / +2.2
+scaled estimate                        -32.3 / -2.1     -33.5 / -13.6    +5.2 / +2.2      -25.5 / +3.4
+=====================================  ===============  ===============  ===============  ===============
+
+"After" is routed and extracted for round 1 and the repair's own estimate for round 2, whose routed figure is
+the final column. Round 1 inserted 100 slew buffers and 190 hold buffers and resized 289 cells (238 of them in
+threshold voltage), and 1,256 nets changed their pins; round 2 inserted 2 slew buffers and 32 hold buffers
+and resized 59 cells, and 197 nets changed. The routes took 25 and 23 minutes. The scaled estimate
+halved the second round's give-back (30 ps against 59), but the first round's route still took back 39 ps.
+The worst path is the one of the study, now through two BUFx16f that round 1's design repair added
+(``wire13132`` with 10 loads and ``wire13774`` with 34), and its capture register is clocked 69 ps before its
+launch register::
+
+    390.0   clock network delay, u_crossbar.g_bank[0].bank_pending[2]$_DFFE_PP_/CLK
+    838.6 v wire13774/Y (BUFx16f_ASAP7_75t_R)          34 loads, 56.7 fF
+    954.9 ^ _42273_/Y (NAND2x1_ASAP7_75t_R)            116.3 ps with its wire
+    320.7   clock network delay, g_bank[0].u_bank.request_word[5]$_DFF_P_/CLK
+    -25.5   slack (VIOLATED)
+
+The other misses are vector inputs into ``in_word``, ``in_location`` and ``in_pixel`` (-13 to -23 ps) and
+``drain_beat_q[3]`` (-13.7 ps). The resizer could not rebuffer the bank-select drivers in either round
+(``RSZ-0075 makeBufferedNet failed``, 40 times in round 1, 10 of them on ``bank_pending[2]``).
+
+A repair margin at global route
+-------------------------------
+
+The detailed route itself took 25 ps from the global route's estimate (-7.2 to -32.3 ps) before any
+post-route repair, so the global route's setup repair was run with 30 ps in hand, from the same clock-tree
+database. It made the global route worse, -36.1 ps at SS (TNS -2,125) against -7.2: the repair worked on 3,367
+endpoints inside the margin for 43 minutes, resized 2,667 cells (2,141 of them in threshold voltage) and
+inserted 242 buffers. The run was stopped at the start of its detailed route and the margin taken out again.
+
+Sign-off of the repaired slice
+------------------------------
+
+The full run of ``signoff/wvac_slice.toml`` (``-j 6 --record``) on the final layout of the scaled estimate:
+::
+
+    SIGNOFF OPEN wvac_slice (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.025493 ns (at least 0), u_crossbar.g_bank[0].bank_pending[2]$_DFFE_PP_/QN to g_bank[0].u_bank.request_word[5]$_DFF_P_/D; 19 of 15327 endpoints miss, by 0.1409 ns in all
+    fail slew/func/TT: 65.896 ps (at most 60), g_bank[3].u_bank.request_valid$_SDFF_PN0_/CLK; 6 of 7191 pins over
+
+The run took 36 minutes (peak 6.9 GB). Hold passed at every corner (+3.6 ps at FF), and so did DRC (on 38 of
+190 windows), LVS, routing, equivalence, IR (0.67%) and data slew. The clock slew miss is the earlier one: the
+split clone ``clkbuf_leaf_64_clk_regs_split2`` (BUFx8) stands beside its leaf buffer and drives a 43 um wire
+to its group, and its input already has 88 ps of slew at TT from the 100 um branch of
+``clknet_3_6_0_clk_regs``. A BUFx12 clone, tried on the final layout's extraction, gave 62.4 ps, so the cause
+is the branch and not the clone's size. The pending rows state these figures, and runs/signoff.csv was written
+by this run.
+
+The failing registers' clock leaves were read on the final layout's extraction (both corners loaded, SPEF
+for each), with the worst setup slack at their D pins, the worst slack of the paths that they launch, and the
+worst hold slack at their D and SI pins:
+
+==============================================  ====  =========  ===========  =========
+leaf                                            regs  D setup    launch       hold
+==============================================  ====  =========  ===========  =========
+``clknet_1_0__leaf_u_crossbar.request_clk``     11    -25.5      +688.9       +16.0
+``..._request_clk_clone1``                      10    -19.3      +640.4       +12.0
+``..._request_clk_clone3``                      8     -19.4      +362.3       +12.9
+``clknet_leaf_3_clk_regs`` (in_word)            20    -22.3      +234.2       +10.7
+``clknet_leaf_59_clk_regs`` (in_word)           20    -22.6      +262.5       +13.5
+``clknet_leaf_31_clk_regs_split2``              6     -13.7      +85.2        +25.4
+==============================================  ====  =========  ===========  =========
+
+The bank 0 request words sit behind the crossbar's request clock gate, whose leaves launch with hundreds of
+ps to spare, so a delay of about 30 ps at SS ahead of each of these leaves (about 16 ps at FF) would close them
+and leave their hold to the repair's hold pass. The ``in_word`` leaves hold port registers, which the port
+skew limit bounds. This useful-skew step was not written or run.
+
+Not checked: a third repair round, and the hold and FF split of the remaining give-back.

@@ -103,6 +103,22 @@ if {![info exists detailed_placement_args]} {
 }
 
 set_parasitics_model
+# WIRE ESTIMATE OF CHANGED NETS
+# Unchanged nets keep their extracted wires; a net that the repair changes is estimated from its
+# placement until it is routed. That estimate gave the changed nets of the slice's first round 60 to
+# 71% of the RC that they had once routed and extracted (its worst net 63% of the resistance and
+# 87% of the capacitance), and the route then took back all of the repair's setup slack. The
+# signal wire estimate is therefore scaled by the factors in the block's repair.tcl.
+if {[info exists repair_wire_scale]} {
+  lassign $repair_wire_scale resistance_scale capacitance_scale
+  set estimate_corner [sta::cmd_scene]
+  # ohm/m to kohm/um and F/m to fF/um, the SDC's units
+  set wire_resistance [expr {[est::wire_signal_resistance $estimate_corner] * 1e-9 * $resistance_scale}]
+  set wire_capacitance [expr {[est::wire_signal_capacitance $estimate_corner] * 1e9 * $capacitance_scale}]
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+  utl::info FLW 162 [format "changed nets estimated at %.4g kohm/um and %.4g fF/um (x%s, x%s)" \
+    $wire_resistance $wire_capacitance $resistance_scale $capacitance_scale]
+}
 foreach corner $corners {
   read_spef -corner $corner $block_dir/$repair_input.spef
 }

@@ -16,13 +16,72 @@ set congestion_iterations 10
 # as many buffers as at the clock tree (see cts.tcl).
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
+  set fences [lift_fences]
   if {"-hold" in $args} {
     lappend args -max_iterations 500 -max_buffer_percent $::hold_buffer_percent
     flow_repair_timing {*}$args
     repair_slew_after_hold
-    return
+  } else {
+    flow_repair_timing {*}$args
   }
-  flow_repair_timing {*}$args
+  restore_fences $fences
+}
+
+# FENCES DURING REPAIR
+# The resizer legalizes its own new cells, and those cells join no group. At the third pass's global
+# route, hold repair put 409 buffers on the capture registers' scan hops inside the input station's
+# region, and the legalizer had to move them out of it, beyond its reach (DPL-0036), so the stage
+# ended without a database. The regions are therefore taken away while the resizer runs, and set
+# again after it with their surviving members; cells that it left inside a region then join its
+# group (adopt_region_cells).
+proc lift_fences {} {
+  set design [ord::get_db_block]
+  set fences {}
+  foreach region [$design getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set groups {}
+    foreach group [$region getGroups] {
+      set members {}
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+      lappend groups [list [$group getName] $members]
+      odb::dbGroup_destroy $group
+    }
+    lappend fences [list [$region getName] [$region getRegionType] $boxes $groups]
+    odb::dbRegion_destroy $region
+  }
+  utl::info FLW 160 "[llength $fences] regions lifted for repair"
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set design [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name type boxes groups
+    set region [odb::dbRegion_create $design $name]
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    $region setRegionType $type
+    foreach entry $groups {
+      lassign $entry group_name members
+      set group [odb::dbGroup_create $region $group_name]
+      set kept 0
+      foreach member $members {
+        set inst [$design findInst $member]
+        if {$inst ne "NULL"} {
+          $group addInst $inst
+          incr kept
+        }
+      }
+      utl::info FLW 161 "region $name set again with $kept of [llength $members] members of $group_name"
+    }
+  }
+  adopt_region_cells
 }
 
 # SLEW AFTER HOLD REPAIR

@@ -15,13 +15,13 @@ Run records are in [runs/](runs/).
 ## Targets and results
 
 Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR, clock and sign-off
-figures come from its rebuild with the flow of commit `490e6d1` on this machine, signed off in full
-(runs/slice_post_route_repair.rst); the layout target rows come from the earlier final layouts of the flows of
-commits `f2226f2` (slice) and `10300e3` (top). The top's sign-off figures still come from its first pass, the
-flow of commit `10300e3` (runs/top_first_pass.rst). Its third pass, with the flow of this commit on the rebuilt
-slice's views, reached its global route (runs/top_third_pass.rst); the rows that quote it say so. The design is
-not signed off: only a `signoff run` that ends in SIGNOFF PASS at every level is. Every miss is listed in
-signoff/pending.
+figures come from its post-route repair with the scaled wire estimate, in the flow of this commit, on the
+routed database of its rebuild with the flow of commit `490e6d1` (runs/slice_post_route_repair.rst). The
+top's figures come from its fourth pass with the flow of this commit (runs/top_fourth_pass.rst),
+which was built on the views of that rebuild's final layout before the scaled estimate (slice setup -54.1
+ps); the flat timing figures come from the same pair. The layout target rows come from the earlier final
+layouts of the flows of commits `f2226f2` (slice) and `10300e3` (top). The design is not signed off: only a
+`signoff run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,19 +35,19 @@ signoff/pending.
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -54.1 ps, 36 endpoints (bank 0 request words); the post-route repair's route took back 59 ps | runs/slice_post_route_repair.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | +2.3 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.6 / +76.9 ps (flow, extracted, final layout) | flow's final report |
+| slice setup at SS, 889 ps, extracted | no miss | -25.5 ps, 19 endpoints (bank 0 request words, vector inputs); the post-route repair reaches +5 ps and its routes take back 39 and 30 ps | runs/slice_post_route_repair.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | +3.6 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.6 / +77.1 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | 0.67% (met; estimate, 2 mW a macro) | slice sign-off |
-| top static IR drop | 2% (the top's share of 3%) | VDD 5.65%, VSS 5.17% (estimate, first pass); 1.23% and 1.02% in an analysis of the first pass's layout with the second pass's grid, not a sign-off figure | runs/top_first_pass.rst, runs/top_second_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers met; clock slew 65.5 ps at TT on 6 of 7,191 pins, at a leaf split by the post-route repair | slice sign-off |
-| top setup at SS, 889 ps, extracted | no miss | -111.2 ps, 651 endpoints (sign-off) | runs/top_first_pass.rst |
-| top hold, extracted | no miss | -67.5 ps at FF, 1,539 endpoints (sign-off) | runs/top_first_pass.rst |
-| top global-route overflow | none | 0 | runs/top_first_pass.rst |
-| top detailed route | no marker | 0 markers after 8 iterations (102 min) | runs/top_first_pass.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 21 checks passing (DRC, LVS, routing, crossings, gatesim among them); slack, electrical, clocks, ir, equiv and rtl (slice scan pins), structure (fixed since) fail; levels open | `signoff run signoff/wvac.toml` |
-| flat timing across both levels, extracted | no miss | setup -191.0 ps at SS, hold -109.1 ps at FF (func) | `make flat-timing` on the final data |
+| top static IR drop | 2% (the top's share of 3%) | VDD 1.23%, VSS 1.02% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (`check_ir_shares.py`, passes) (estimate) | top sign-off, runs/top_fourth_pass.rst |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers met; clock slew 65.9 ps at TT on 6 of 7,191 pins, behind a split leaf clone whose input already has 88 ps | slice sign-off |
+| top setup at SS, 889 ps, extracted | no miss | -87.6 ps, 481 endpoints (flush_ready to the flush data enables, fragment capture) | top sign-off, runs/top_fourth_pass.rst |
+| top hold, extracted | no miss | -25.4 ps at FF, 828 endpoints, all fragment inputs | top sign-off, runs/top_fourth_pass.rst |
+| top global-route overflow | none | 0 | runs/top_fourth_pass.rst |
+| top detailed route | no marker | 0 markers after 7 iterations (53 min), and after the post-route repair's route | runs/top_fourth_pass.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 24 checks passing (DRC on sampled windows, LVS, routing, equiv, rtl, crossings, gatesim among them); slack and clocks fail, electrical open, ir failed only on a pending row that no longer matched | `signoff run signoff/wvac.toml`, runs/top_fourth_pass.rst |
+| flat timing across both levels, extracted | no miss | setup -63.9 ps at SS (400 endpoints), hold -46.3 ps at FF (func, 1,344, fragment inputs first) and -61.0 ps (shift, apb_prdata outputs) | `make flat-timing` on the fourth pass's sign-off data, runs/top_fourth_pass.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 48.8% placed, 53.3% in the final layout (core as planned for 48%) | `scripts/check_targets.sh` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
@@ -73,34 +73,38 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its rebuilt final layout ends in SIGNOFF OPEN with 26
-  checks passing: setup misses by 54.1 ps on 36 endpoints (bank 0 request words) and 6 clock pins reach 65.5 ps
-  of slew at TT, both in signoff/pending; data slew now passes (runs/slice_post_route_repair.rst). The same flow gave -0.4 ps on the earlier
-  machine: the post-route repair times the nets that it changes on a placement estimate 30 to 40% short of
-  their routed wires, so its route takes back 40 to 60 ps, and one buffer of 43 loads carries most of it. A
-  repair pass on the changed nets' global routes stopped with RSZ-0074 and was taken out; the fix is open.
-- The top's recorded sign-off is still its first pass (runs/top_first_pass.rst): SIGNOFF FAIL with 21 checks
-  passing, failing slack (setup -111.2 ps, hold -67.5 ps at FF), electrical (149 slew pins), clocks (port skew
-  83.1 ps, clock slew 220.6 ps), ir (5.65% and 5.17%), equiv and rtl, each in signoff/pending. The third pass
-  (runs/top_third_pass.rst) reached its global route only; its tree on the rebuilt slice's
-  views came to 637 ps of mean latency at SS (735 in the second pass), with the slice pins' lead within 10 ps of
-  the views' insertion at SS and FF, fragment setup -8.0 ps at SS and hold -7.8 ps at FF after the tree's
-  repair. Its global route had no overflow, but the hold repair's own legalization failed on 409 hold buffers on
-  the capture registers' scan hops (DPL-0036): they stand inside the input station's region and join its
-  group only after the repair, so the repair must move them out of it. The third pass has no routed top.
+- Neither level is signed off. The slice's full run on its repaired final layout ends in SIGNOFF OPEN with 26
+  checks passing: setup misses by 25.5 ps on 19 endpoints and 6 clock pins reach 65.9 ps of slew at TT, both in
+  signoff/pending (runs/slice_post_route_repair.rst). The post-route repair now estimates the nets that it
+  changes with the wire RC scaled to their routed values, which halved its second round's give-back (30 ps
+  against 59), but its first round's route still takes back 39 ps. The bank 0 request words are clocked 69 ps
+  before their launch register behind the crossbar's request clock gate, whose leaves launch with hundreds of
+  ps to spare; a useful-skew delay there is the next fix and is not built. A repair margin of 30 ps at the
+  global route made that stage worse (-36.1 against -7.2 ps) and was taken out.
+- The top's full run on its fourth pass (runs/top_fourth_pass.rst) ends in SIGNOFF FAIL: setup -87.6 ps (481
+  endpoints), hold -25.4 ps at FF (828 fragment inputs), one slew pin and 13 pclk clock pins at 149.4 ps fail,
+  and three pending rows (output setup, port skew, IR) no longer matched a miss and were taken out after the
+  run; a run of slack, ir and clocks alone then gave OPEN, PASS and OPEN, but the full run was not repeated. Equivalence, RTL proof, IR on the second grid, port skew, LVS and
+  routing now pass. The top was built on the slice's views from before the scaled estimate, and its own
+  post-route repair, on the plain estimate, made setup worse (-68.2 to -89.4 ps in the flow). The resizer's
+  legalization of hold buffers inside the input station's region is fixed by lifting the region during repair.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
-  now share the window input by input, but the top's latency (637 ps at SS) leaves little; a trunk with the
+  now share the window input by input, but the top's latency (732 ps at SS, routed) leaves too little; a trunk with the
   tree builder below its taps, at about 450 ps, is planned and not built.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
-  frozen one, over twice the plan's estimate, and its layout, configurations' layout entries and hand-off
-  views are not built. The tie run stands as a second bench, since the design's bench holds the most runs
+  frozen one, over twice the plan's estimate. Its layout stage on the routed slice (`make eco-slice`,
+  runs/eco_layout.rst) copies the changed cones into the database (12,041 cells added, 3,625 removed, no
+  frozen cell moved), but on placement estimates the merge stages fall to -533 ps and the bank loop to -447
+  ps against the 60 ps kept, the stage has no repair round yet, its incremental global route crashed and its
+  full global route had not converged when stopped, and its equivalence run is incomplete. No ECO layout,
+  ECO sign-off or hand-off view exists. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
 - `make signoff` now runs three jobs and records both sign-off runs, but it has not been run in one piece:
   the figures here come from its stages run one at a time. On this machine the slice alone took 2 hours
-  42 minutes to its views, and a whole run would take about 7 hours 20 minutes against the 5 hours aimed at
-  (runs/build_schedule.rst).
+  42 minutes to its views and the top 3 hours 40 minutes from its clock tree through its sign-off, so a whole
+  run would take about 6 hours 20 minutes against the 5 hours aimed at (runs/build_schedule.rst).
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
@@ -113,7 +117,7 @@ Open:
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; nothing here wraps or replaces it), OpenROAD with
-OpenSTA, Yosys 0.69, Verilator 5, Icarus Verilog 13, KLayout with its Python module, and the OpenROAD flow's asap7
+OpenSTA, Yosys 0.69, Verilator 5, Icarus Verilog 13, KLayout with its Python module, the z3 solver (the ECO's cone finder), and the OpenROAD flow's asap7
 platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs the reference model.
 
 ## Use
@@ -124,6 +128,7 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
     make wvac_slice-final    # slice clock tree, routing, post-route repair, fill, GDS and its views for the top
     make wvac-gds            # top back end on the routed slice's views, with its post-route repair, to GDS
     make eco-source          # the compare-rule ECO's patched copy under build/eco/src
+    make eco-slice-place     # the ECO's cones copied into the routed slice and placed (make eco-slice routes on)
     make signoff             # both levels to GDS, signoff on each, and the project's own checks
     make scan-shift flat-timing targets xcheck latency   # the project's own checks
     python3 model/test_model.py
