@@ -113,7 +113,11 @@ pins), as do LVS, routing, crossings, gatesim and DRC on 235 of 1,175 windows. T
 this run and the slice's gives 1.9% (VDD) and 1.66% (VSS) against 3%, and passes. Hold misses only on
 fragment inputs, in both modes and at every corner (-10.3 ps at SS, -18.5 ps at TT). The pclk clock slew has
 moved from ``u_apb_regs.status`` (220.6 ps in the first pass) to the APB reset synchronizer's first stage
-(149.4 ps, 13 pins); its cause was not read. runs/signoff.csv was written by this run.
+(149.4 ps, 13 pins). Read afterwards on the final layout at TT: the synchronizer's two stages and the input
+station's ``u_accept_sync.async_in`` stand at (36, 214) um in the west region, and their clock net
+``net17830`` is driven by ``wire17831`` (BUFx12f) at (129, 144) um, the last of a chain of wire buffers that the
+design repair put on the pclk feed, over about 160 um and 26.8 fF of wire. The tree builder put no buffer near
+these three registers. runs/signoff.csv was written by this run.
 
 Flat timing
 -----------
