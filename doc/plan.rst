@@ -501,25 +501,26 @@ register setup and hold time, about         -35 ps       -35 ps
 left for wire, port buffer and delay cells  167 ps       199 ps
 ==========================================  ===========  ===========
 
-The top's latency cannot fall below the slices' insertion delay (about 333 ps at SS) plus their feed (about
-70 ps), since the slice pins must lead the top's registers by that insertion. The second pass's tree came to
-about 735 ps at SS. A trial tree on the placed top, built by the same script, spent about 107 ps from the pin to
-the tree's root, about 260 ps across the tree to the far region, about 155 ps in a leaf, a balance buffer and
-a clock gate, and about 73 ps in the two buffer levels that the tree builder puts below each gate clone. The
-plan for the top's tree is therefore a trunk from the ``clk`` pin along the spine to a centre, with matched
-branches to the west region, the stations, the east region and the slice feed, and the tree builder only below
-each tap, at about 450 ps. The budget at each of SS, TT and FF is then:
+The top's latency cannot fall below the slices' insertion delay (326 ps at SS in the routed slice's view)
+plus their feed. The west slice clock pins lie about 325 um from the ``clk`` pin, and a line of BUFx12f
+repeaters on M5 reaches them in about 255 ps at SS, so the top's mean cannot go much below 580 ps at the clock
+tree stage, or about 670 ps routed. The tree from the pin came to 637 ps at that stage. Trials of a trunk
+from the pin with the tree builder below its taps (runs/top_clock_trunk.rst) reached 582 ps, but left the
+capture gates late and the fragment windows worse; a trunk with four taps closed every window at the stage
+and needed too many hold buffers. The budget at each of SS, TT and FF is therefore:
 
 =====================================  ==========================================
 Item                                   Budget
 =====================================  ==========================================
-top latency at SS                      at most 450 ps, at least the slice lead
+top latency at SS, clock-tree stage    about 590 ps, at least the slice lead
+west slice feed, pin to slice pin      about 255 ps
 slice pin lead over the top's mean     the slice view's insertion, within 20 ps
 port registers against the mean        within 20 ps (sign-off allows 44.5 ps)
 other registers against the mean       within 60 ps, mended by hold repair
 =====================================  ==========================================
 
-The trunk is not built yet, and the flow still uses the tree builder from the pin.
+A lower latency needs a clock entry nearer the slices or faster wire for the feed. The flow still uses the
+tree builder from the pin.
 
 Each fragment capture register whose hold at FF misses 20 ps gets delay cells at its D pin, an HB2 (about
 20 ps at FF and 41 ps at SS) or, for the last 12 ps, an HB1 (about 12 and 23 ps), while its setup at SS keeps
@@ -601,7 +602,27 @@ Each level's routed database is repaired once more on its own extraction, and th
 incrementally; the slice runs two such rounds. A net that a round changes has no extraction until it is
 routed, so the resizer estimates it from its placement. On the slice that estimate gave the changed nets 60 to
 71% of their routed RC, so the slice's rounds scale the signal wire estimate by 1.5 in resistance and 1.15 in
-capacitance. The top's rounds use the plain estimate until the factors have been measured there.
+capacitance. The top's rounds use the plain estimate, because the slice's factors did not carry over there
+(runs/top_fourth_pass.rst).
+
+Each round on the slice first mends two clock faults that the tree builder leaves and that only routed data
+shows:
+
+- A clock pin over the slew limit whose leaf buffer already receives a slow edge hangs on a long branch. The
+  branch gets a repeater beside the slow leaf buffers, which then drive from it alone, so that the long wire
+  ends on the repeater's input. Sign-off holds clock pins to 60 ps at TT, and the rounds run at SS and FF, so
+  they mend pins above 64 ps at SS (the slice's worst pin read 73.7 ps at SS for 65.9 ps at TT in sign-off)
+  and take a leaf buffer input above 85 ps as the mark of a long branch.
+- A leaf whose registers miss setup at their D pins while every path that they launch has
+  100 ps to spare gets a BUFx4 between its buffer and its registers (about 20 to 30 ps at SS), and the hold
+  repair of the same round takes up what this costs. Leaves of port registers are left alone, because the
+  port skew limit holds them near the mean. The bank request words behind the crossbar's request clock gate,
+  clocked up to 69 ps before their launch registers, are the case in point.
+
+After its hold repair, a round on the slice gives an HB1 (about 12 ps at FF and 23 ps at SS) to each endpoint
+that the repair left below zero (RSZ-0064), where its setup at SS has 30 ps to spare. The top's rounds take
+none of these steps: a repeater on its long pclk wire clocked a register 86 ps later at FF and cost its scan
+hop 79 ps of hold (runs/top_fourth_pass.rst), and its clock tree is to be built anew.
 
 The top's input station is fenced into the west region. The resizer legalizes its own new cells, which join
 no group, so the top's flow lifts the region while the resizer runs and sets it again afterwards, with every

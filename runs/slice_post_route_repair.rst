@@ -384,3 +384,89 @@ and leave their hold to the repair's hold pass. The ``in_word`` leaves hold port
 skew limit bounds. This useful-skew step was not written or run.
 
 Not checked: a third repair round, and the hold and FF split of the remaining give-back.
+
+Clock slew and useful skew
+--------------------------
+
+Both slice misses of the last sign-off are clock faults that only the routed slice shows, so each
+round of the post-route repair now mends them before its timing repair (``flow/lib/post_route_repair.tcl``,
+settings in ``flow/wvac_slice/repair.tcl``). The stage ran again from the rebuild's routed database, at 6
+threads, in the second build folder.
+
+The clock slew step looks for clock pins over 64 ps at SS whose leaf buffer already receives a slow
+edge (over 85 ps), and puts a repeater on the net above beside those leaf buffers. In round 1 it found
+the late leaf of the earlier sign-off, whose three split buffers hang on the 100 um branch::
+
+    [INFO FLW-0186] clock net clknet_3_6_0_clk_regs: repeater clock_repeater_013583 at (96.7, 15.5) um for 3 loads
+
+On the routed database with the repeater estimated, ``request_valid`` read 57.8 ps at SS against 73.7 ps
+before. Three ``in_word`` clock pins read 66 to 71 ps at SS behind fast leaf buffers and were only reported
+(FLW-0188), since the last sign-off passed them at TT.
+
+The useful skew step gives a leaf a BUFx4 between its buffer and its registers where those registers
+miss setup at their D pins and every path that they launch has at least 100 ps to spare, leaving out
+the 1,345 port registers. Round 1 found 39 leaves, all behind the crossbar's request and lane clock gates,
+with D setup from -0.2 to -31.6 ps and launch slack from 121 to 695 ps::
+
+    [INFO FLW-0187] leaf clknet_1_1__leaf_u_crossbar.request_clk: 6 registers, D setup -31.6 ps, launch 695.1 ps, delay buffer useful_skew_3313617
+    [INFO FLW-0187] leaf clknet_1_0__leaf_u_crossbar.g_lane\[6\].lane_clk_clone1: 10 registers, D setup -29.9 ps, launch 329.1 ps, delay buffer useful_skew_3213616
+
+Before the timing repair, the two steps took setup at SS from -32.3 ps (TNS -1,314) to -19.8 ps (TNS -124)
+and hold at FF from -2.1 to -19.2 ps, which the round's hold repair took back with 540 buffers (190 in the
+last run). Round 2 found no leaf and no branch to mend.
+
+===================================  ===============  ===============  ===============  ===============
+setup at SS / hold at FF (ps), flow  round 1, before  round 1, after   round 2, after   final
+===================================  ===============  ===============  ===============  ===============
+scaled estimate (last run)           -32.3 / -2.1     -33.5 / -13.6    +5.2 / +2.2      -25.5 / +3.4
+with the clock steps                 -32.3 / -2.1     -8.2 / -17.5     +5.1 / -0.8      +3.4 / -0.8
+===================================  ===============  ===============  ===============  ===============
+
+"After" is routed and extracted for round 1 and the repair's estimate for round 2. Round 1 inserted 100
+slew buffers, 540 hold buffers, the repeater and the 39 delay buffers, and resized 98 cells; 1,525 nets
+changed their pins. Round 2 inserted one slew buffer and 27 hold buffers and resized 74 cells (all in
+threshold voltage); 203 nets changed. The first round's route ended 13.4 ps below the round's own estimate
+(+5.2 ps), at -8.2 ps against -33.5 ps in the last run.
+
+The hold miss left is ``drain_beat[4]`` into ``drain_beat_q[4]`` (-0.8 ps at FF), a port register clocked
+71 ps after the mean at FF, whose input already has four hold buffers. The hold repair of round 2 stopped
+there with RSZ-0064, although the endpoint had 41 ps of setup at SS.
+
+A full sign-off of this final layout (``-j 6``, 34 minutes), with the two slice rows taken out of
+signoff/pending, ended::
+
+    SIGNOFF FAIL wvac_slice (not signed off): 26 passed; failed: slack, clocks; ...
+    fail hold/func/FF: -0.000834 ns (at least 0), drain_beat[4] to drain_beat_q[4]$_DFF_P_/D; 1 of 15327 endpoints miss
+    fail port_skew/func/SS/clk: 0.062756 ns (at most 0.04445), drain_beat_q[4]$_DFF_P_/CLK at 0.4222, mean 0.3594; 5 of 1346 port registers over
+    fail slew/func/TT: 62.314 ps (at most 60), g_bank[3].u_bank.u_forward_gate.enable$_SDFF_PN0_/CLK; 6 of 7191 pins over
+
+Setup passed at every corner, as did DRC, LVS, routing, equivalence, IR and data slew. The repeater is the
+cause of the port skew miss: ``drain_beat_q[4]`` hangs on the late leaf, which now takes its clock through
+the repeater, and five of that leaf's port registers moved past the 44.45 ps that the limit allows. The
+clock slew is lower (62.3 against 65.9 ps at TT) but still over, on the split clone whose own 43 um wire
+to its group remains. A repeater on the routed tree therefore cannot mend the late leaf without moving its
+port registers; the branch must be buffered where the tree is built, so that the builder balances it.
+
+Each round now ends its hold repair with one more step: an endpoint still below zero gets an HB1 at its
+pin where its setup at SS has 30 ps to spare (``repair_hold_cell`` in ``flow/wvac_slice/repair.tcl``).
+Round 2 was run again with it (round 1 found no such endpoint, since its hold at FF was +1.6 ps on the
+estimate, so its database stands)::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO FLW-0163] 1 delay cells at hold endpoints that the repair left
+
+Every route of this run stopped once on pin access and was run again (DRT-1231 on the SI pins of
+``g_bank[1].u_bank.forward_new[53]`` and ``u_crossbar.g_lane[4].word[59]``, nets ``_02044_`` and
+``_00467_``), so each round took two detailed routes:
+
+=============================  ==========  =========
+session                        wall (min)  peak (GB)
+=============================  ==========  =========
+round 1 extraction, repair     0.6, 5.2    0.4, 2.7
+round 1 route, two attempts    29.0, 29.9  9.5, 9.3
+round 2 extraction, repair     0.8, 4.5    0.4, 2.7
+round 2 route, two attempts    24.9, 28.2  9.3, 9.3
+final stage, GDS, views        4.8, 0.2, 4.3  2.8
+=============================  ==========  =========
+
+The routes of the two rounds so took about 1 hour 52 minutes, twice the last run's.

@@ -137,7 +137,21 @@ shift   FF      +483.7        0        -61.0        1,385
 Flat hold is worse than the top's own at FF (-46.3 against -25.4 ps) on the same fragment inputs, and the
 slice's copies sit 33 ps below the top's mean (699.2 against 732.1 ps at SS), which moves the mean arrival
 that the input budget counts from. In shift mode at FF the worst hold is at the ``apb_prdata`` outputs
-(-61.0 ps), which the top's own sign-off passes; the cause was not read.
+(-61.0 ps), which the top's own sign-off passes. Its report shows the cause: the output budget counts from the
+pclk register nearest the mean arrival, and that register is clocked 116 ps after the launch register. The
+APB response registers are clocked at 197.0 ps behind a chain of eight BUFx12 (about
+119 ps) ahead of their tree, and the reference register ``u_apb_regs.u_status_sync.stage1[3]`` at 313.3 ps
+behind the wire buffers of the long pclk branch (155 ps of slew on one of them)::
+
+    197.0 ^ apb_prdata[9]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+    260.3 v apb_prdata[9] (out)
+    313.3 ^ u_apb_regs.u_status_sync.stage1[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    -61.0   slack (VIOLATED)
+
+The top's own sign-off took a response register (``apb_pslverr``) as the reference, so the two readings
+differ in which register lies nearest the mean. The spread of the pclk tree itself is the cause, and
+repeaters on the long pclk branch alone do not narrow it. The distribution of all pclk arrivals was not
+read.
 
 With the three rows taken out, ``signoff run signoff/wvac.toml --only slack,ir,clocks`` in a folder of its own
 (28 minutes) gave slack and clocks OPEN, every miss now under a pending row, and IR PASS::
@@ -147,6 +161,51 @@ With the three rows taken out, ``signoff run signoff/wvac.toml --only slack,ir,c
     OPEN  clocks       14 of 16 items passed, 1675 s
 
 The full run was not repeated with the new rows, so the recorded verdict stays SIGNOFF FAIL.
+
+Post-route repair with the scaled estimate and the clock slew step
+------------------------------------------------------------------
+
+The post-route repair ran again on the fourth pass's routed database, by hand with the flow's scripts and
+make's settings (8 threads), in a build folder of its own: with the slice's scaled wire estimate
+(x1.5, x1.15) and the new clock slew step, whose repeaters went on five clock nets. A pin over 120 ps at SS
+behind a fast driver also got a repeater on its own net, for the pclk registers of the west region::
+
+    [INFO FLW-0186] clock net net17830: repeater clock_repeater_328034 at (37.6, 213.5) um for 3 loads
+    [INFO FLW-0186] clock net net17831: repeater clock_repeater_428035 at (433.1, 209.9) um for 1 loads
+
+The repair's estimate came to -4.9 ps at SS, and the routed and extracted final layout to -89.4 ps, as on
+the plain estimate. The full sign-off run (``-j 8``, 79 minutes) ended::
+
+    SIGNOFF FAIL wvac (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical; ...
+    fail setup/func/SS: -0.090072 ns (at least 0), flush_ready to flush_data[402]$_DFFE_PP_/D; 463 of 26349 endpoints miss
+    fail hold/func/FF: -0.044461 ns (at least 0), u_apb_regs.u_status_sync.stage1[2]$_DFF_P_/QN to counter_select[1]$_SDFFE_PN0P_/SI; 718 of 26338 endpoints miss
+    fail slew/func/TT: 82.106 ps (at most 60), drain_done$_SDFF_PN0_/CLK; 5 of 10548 pins over
+    fail slew/func/SS: 3 pins over; worst wire27583/Y 0.358 ns (at most 0.32)
+
+``levels`` failed only because that build folder held no sign-off run of the slice.
+
+=============================  ===================  ===================
+sign-off figure                fourth pass          this trial
+=============================  ===================  ===================
+setup at SS                    -87.6 ps, 481        -90.1 ps, 463
+hold at FF                     -25.4 ps, 828        -44.5 ps, 718
+clock slew at TT               149.4 ps, 13 pins    82.1 ps, 5 pins
+data slew at SS                1 pin, 0.3268 ns     3 pins, 0.358 ns
+=============================  ===================  ===================
+
+The clock slew fell, but nothing else improved. The worst setup path is the fan-out of ``flush_ready``,
+an east input with 400 ps of input delay, to the enables of the 512 ``flush_data`` registers. Its capture
+register was clocked 37 ps before the reference at SS in the fourth pass's sign-off, and a clone of the repair on the path
+takes 145 ps with its input wire (``clone28052``, 38 um from its driver ``place12165``, a BUFx10 that drives
+16 loads on 44 fF). Neither estimate sees that wire, so the repair cannot close this path on routed data.
+The repeater on the pclk net of ``counter_select[1]`` clocked that register 86 ps later at FF (343 to 429 ps),
+because the long wire now ends on the repeater's input, and its scan hop from the status synchronizer went
+from +34.9 to -44.5 ps of hold. The three slew pins are wire buffers that the round's design repair put
+on spine nets into both east slices (BUFx2 in LVT).
+
+The top's repair settings were therefore left as they were in the fourth pass, the clock steps stay on
+the slice, and the repeater on a pin's own net was taken out of the stage. The figures above are not in
+runs/signoff.csv.
 
 Not checked
 -----------

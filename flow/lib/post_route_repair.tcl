@@ -293,6 +293,211 @@ repair_design -slew_margin $repair_slew_margin -cap_margin 10
 foreach net $split_nets {
   est::estimate_parasitic_net [get_nets [$net getName]]
 }
+
+# Nets reached from the clock port through buffers, inverters and clock gates
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match ICG* $master])} {
+      continue
+    }
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# The database keeps the netlist's escapes in its names, which the timer's patterns do not take.
+proc sta_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc pin_name {iterm} {
+  return [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets {*}[clock_tree_nets [[$design findBTerm [get_full_name $source]] getNet]]
+  }
+}
+set clock_changes {}
+
+# CLOCK SLEW
+# A clock pin over the slew limit is mended at the net whose long wire causes it. Where the pin's
+# leaf buffer already receives a slow edge, the net above gets a repeater beside the slow loads,
+# which then drives those loads alone, and the long wire ends on the repeater's input, whose slew the
+# limit does not cover. The driver's size hardly matters on such a wire, so it is not resized.
+if {[info exists repair_clock_slew]} {
+  set slow_loads [dict create]
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || !([is_register_clock $iterm] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+        continue
+      }
+      if {[get_property [get_pins [pin_name $iterm]] slew_max] <= $repair_clock_slew} {
+        continue
+      }
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      set driver_output [$net getFirstOutput]
+      set driver_input [expr {$driver_output eq "NULL" ? "NULL" : [[$driver_output getInst] findITerm A]}]
+      if {$driver_input ne "NULL" && [[$driver_input getNet] getFirstOutput] ne "NULL" \
+          && [get_property [get_pins [pin_name $driver_input]] slew_max] > $repair_clock_slew_input} {
+        dict lappend slow_loads [[$driver_input getNet] getName] $driver_input
+      } else {
+        utl::warn FLW 188 [format "clock pin %s at %.1f ps with a fast edge at its driver" [pin_name $iterm] $slew]
+      }
+    }
+  }
+  set index 0
+  dict for {name loads} $slow_loads {
+    set net [$design findNet $name]
+    set loads [lsort -unique $loads]
+    lassign [group_center $loads] load_x load_y
+    foreach iterm [$net getITerms] {
+      lassign [sink_point $iterm] x y
+      if {[$iterm isInputSignal] && abs($x - $load_x) + abs($y - $load_y) <= $leaf_limit} {
+        lappend loads $iterm
+      }
+    }
+    set loads [lsort -unique $loads]
+    set x [expr {$load_x / double($dbu)}]
+    set y [expr {$load_y / double($dbu)}]
+    set buffer_name clock_repeater_$index
+    insert_buffer -buffer_cell $repair_clock_repeater \
+      -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] -location [list $x $y] \
+      -buffer_name $buffer_name -net_name clknet_$buffer_name
+    # insert_buffer appends a number to the names that it is given, so the new net is found from a load
+    set repeater_net [[lindex $loads 0] getNet]
+    $repeater_net setSigType CLOCK
+    lappend clock_changes $net $repeater_net
+    utl::info FLW 186 [format "clock net %s: repeater %s at (%.1f, %.1f) um for %d loads" $name \
+      [[[$repeater_net getFirstOutput] getInst] getName] $x $y [llength $loads]]
+    incr index
+  }
+  foreach net $clock_changes {
+    est::estimate_parasitic_net [get_nets [sta_name [$net getName]]]
+  }
+}
+
+# USEFUL SKEW
+# A leaf whose registers miss setup at their D pins, while every path that they launch has the
+# block's launch margin to spare, gets a delay buffer between its own buffer and its registers. The
+# hold that this takes is left to the hold repair below. Leaves with port registers are left alone,
+# because the port skew limit holds them near the mean arrival. Inputs that reach registers only in
+# scan or through a bypass that the mode settles are named in the block's repair.tcl and not traced.
+if {[info exists repair_skew_buffer]} {
+  set port_registers [dict create]
+  set inputs {}
+  foreach name [lmap port [all_inputs -no_clocks] {get_full_name $port}] {
+    if {[lsearch -exact [lmap pattern $repair_skew_free_ports {string match $pattern $name}] 1] < 0} {
+      lappend inputs $name
+    }
+  }
+  set forward [lmap name $inputs {[$design findBTerm $name] getNet}]
+  set backward [lmap port [all_outputs] {[$design findBTerm [get_full_name $port]] getNet}]
+  set visited [dict create]
+  while {$forward ne "" || $backward ne ""} {
+    set next_forward {}
+    foreach net $forward {
+      if {$net eq "NULL" || [dict exists $visited f[$net getName]]} {
+        continue
+      }
+      dict set visited f[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        } elseif {[[$inst getMaster] isSequential]} {
+          dict set port_registers [$inst getName] 1
+        } else {
+          lappend next_forward {*}[lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? [$output getNet] : [continue]}}]
+        }
+      }
+    }
+    set next_backward {}
+    foreach net $backward {
+      if {$net eq "NULL" || [dict exists $visited b[$net getName]]} {
+        continue
+      }
+      dict set visited b[$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set port_registers [$inst getName] 1
+      } else {
+        lappend next_backward {*}[lmap input [$inst getITerms] {expr {[$input isInputSignal] ? [$input getNet] : [continue]}}]
+      }
+    }
+    set forward $next_forward
+    set backward $next_backward
+  }
+  set index 0
+  foreach net $clock_nets {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {![is_register_clock $iterm]} {
+          set registers {}
+          break
+        }
+        lappend registers [[$iterm getInst] getName]
+      }
+    }
+    if {$registers eq "" || [lsearch -exact [lmap name $registers {dict exists $port_registers $name}] 1] >= 0} {
+      continue
+    }
+    set data_setup 1e9
+    set launch 1e9
+    foreach name [lmap register $registers {sta_name $register}] {
+      set data [get_pins -quiet $name/D]
+      if {$data ne ""} {
+        set data_setup [expr {min($data_setup, [get_property $data slack_max])}]
+      }
+      foreach clock_pin [get_pins -quiet $name/CLK] {
+        set launch [expr {min($launch, [get_property $clock_pin slack_max])}]
+      }
+    }
+    if {$data_setup >= 0 || $launch < $repair_skew_launch} {
+      continue
+    }
+    set buffer_name useful_skew_$index
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    insert_buffer -buffer_cell $repair_skew_buffer -net [get_nets [sta_name [$net getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name clknet_$buffer_name
+    set skew_net [[[$design findInst [lindex $registers 0]] findITerm CLK] getNet]
+    $skew_net setSigType CLOCK
+    foreach changed [list $net $skew_net] {
+      est::estimate_parasitic_net [get_nets [sta_name [$changed getName]]]
+    }
+    utl::info FLW 187 [format "leaf %s: %d registers, D setup %.1f ps, launch %.1f ps, delay buffer %s" \
+      [$net getName] [llength $registers] $data_setup $launch [[[$skew_net getFirstOutput] getInst] getName]]
+    incr index
+  }
+}
 set clock_period [get_property [get_clocks clk] period]
 if {$headroom_endpoints ne ""} {
   set_max_delay [expr {$clock_period - $headroom}] -to $headroom_endpoints
@@ -303,6 +508,34 @@ if {$headroom_endpoints ne ""} {
   source flow/$block/groups.tcl
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
+
+# HOLD LEFT OVER
+# The hold repair can stop with an endpoint still short of its margin (RSZ-0064), and a port register
+# of the slice was left at -0.8 ps at FF so. An endpoint still below zero gets a delay cell at its pin,
+# where its setup at SS keeps room for the cell.
+if {[info exists repair_hold_cell]} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    lappend pins [get_property $path endpoint]
+  }
+  set added 0
+  foreach pin [lsort -unique $pins] {
+    set setup [get_property $pin slack_max]
+    if {$setup < $repair_hold_cell_setup} {
+      utl::warn FLW 164 [format "hold at %s left, its setup has %.1f ps" [get_full_name $pin] $setup]
+      continue
+    }
+    set name [string map {\\ {} / _ [ _ ] _ . _ $ _} [get_full_name $pin]]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $repair_hold_cell -load_pins [list $pin] -buffer_name hold_left_$name \
+      -net_name hold_left_${name}_net
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    incr added
+  }
+  utl::info FLW 163 "$added delay cells at hold endpoints that the repair left"
+}
 report_corner_slack $block_dir/reports/repair${repair_suffix}_repaired.txt $corners
 report_check_types -max_slew -max_capacitance -violators > $block_dir/reports/repair${repair_suffix}_electrical.txt
 
