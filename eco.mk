@@ -42,10 +42,10 @@ eco-synth: $(ECO_SRC)/.patched
 	  $(ECO_SYNTH)/patched/wvac_slice/reports/synth_stat.txt
 
 # LAYOUT ECO OF THE SLICE
-# The patched netlist's changed cones are copied into the routed frozen slice, placed with every other
-# cell locked, and only the changed nets are routed again. Each OpenROAD session is pinned at ECO_THREADS, which the
-# stamps include.
-.PHONY: eco-slice-cones eco-slice-place eco-slice-check eco-slice-estimate eco-slice-repair-probe eco-slice-equiv eco-slice-global-route eco-slice-route eco-slice
+# The patched netlist's changed cones are copied into the routed frozen slice, placed and repaired with
+# every other cell locked, and only the changed nets and the unchanged nets through congested gcells are
+# routed again. Each OpenROAD session is pinned at ECO_THREADS, which the stamps include.
+.PHONY: eco-slice-cones eco-slice-place eco-slice-check eco-slice-estimate eco-slice-repair eco-slice-equiv eco-slice-global-route eco-slice-route eco-slice
 ECO_THREADS ?= 3
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_SLICE := $(ECO_DIR)/wvac_slice
@@ -53,7 +53,8 @@ ECO_START := $(BUILD)/wvac_slice
 ECO_NETLIST := $(ECO_SYNTH)/patched/wvac_slice/1_synth.v
 ECO_ENV = $(wvac_slice_ENV) BLOCK_DIR=$(ECO_SLICE) THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
   MACRO_LIBS_FF="$(MACRO_LIBS_wvac_slice)" MACRO_LIBS_TT="$(MACRO_LIBS_wvac_slice)"
-ECO_COMMON = $(wvac_slice_COMMON) flow/lib/corners.tcl flow/wvac_slice/eco.tcl
+ECO_BASE = $(wvac_slice_COMMON) flow/lib/corners.tcl flow/lib/eco_nets.tcl
+ECO_COMMON = $(ECO_BASE) flow/wvac_slice/eco.tcl
 
 # $(call eco_stamp[,FILES]) also hashes FILES, which are read but not made here. The frozen slice's
 # routed database is one: the ECO starts from it as signed off and must never rebuild it.
@@ -63,10 +64,10 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# $(call eco_openroad,LOG,STEP[,VARIABLES])
+# $(call eco_openroad,LOG,STEP[,VARIABLES[,SCRIPT]])
 define eco_openroad
 	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
-	$(ECO_ENV) ECO_STEP=$(2) $(3) $(TIME) -o $(ECO_SLICE)/logs/$(1).time $(ECO_OPENROAD) flow/wvac_slice/eco.tcl \
+	$(ECO_ENV) ECO_STEP=$(2) $(3) $(TIME) -o $(ECO_SLICE)/logs/$(1).time $(ECO_OPENROAD) $(or $(4),flow/wvac_slice/eco.tcl) \
 	  > $(ECO_SLICE)/logs/$(1).log 2>&1 || { tail -20 $(ECO_SLICE)/logs/$(1).log; exit 1; }
 endef
 
@@ -130,36 +131,38 @@ $(ECO_SLICE)/reports/eco_estimate_after.txt: $(ECO_SLICE)/6_2_place.odb
 	$(call eco_openroad,6_2_estimate_before,report,ECO_SIDE=before ECO_ESTIMATE=placement)
 	$(call eco_openroad,6_2_estimate_after,report,ECO_SIDE=after ECO_ESTIMATE=placement)
 
-# One repair round on the placed ECO, as a probe beside the stage: its database is not routed.
-$(ECO_SLICE)/reports/eco_repair_estimate.txt: $(ECO_SLICE)/6_2_place.odb flow/wvac_slice/eco_repair.tcl
-	@mkdir -p $(ECO_SLICE)/logs
-	$(ECO_ENV) $(TIME) -o $(ECO_SLICE)/logs/6_2_repair.time $(ECO_OPENROAD) flow/wvac_slice/eco_repair.tcl \
-	  > $(ECO_SLICE)/logs/6_2_repair.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/6_2_repair.log; exit 1; }
+# REPAIR ROUND
+# Sizing and buffering on placement estimates, with the start cells locked around the legalization.
+$(ECO_SLICE)/stamps/repair: $(ECO_SLICE)/6_2_place.odb $(ECO_SLICE)/eco_edits.txt $(ECO_BASE) flow/wvac_slice/eco_repair.tcl \
+    flow/wvac_slice/cts.tcl flow/wvac_slice/repair.tcl FORCE
+	$(eco_stamp)
+$(ECO_SLICE)/6_3_repair.odb: $(ECO_SLICE)/stamps/repair
+	$(call eco_openroad,6_3_repair,repair,,flow/wvac_slice/eco_repair.tcl)
 
 # GLOBAL ROUTE
-$(ECO_SLICE)/stamps/global_route: $(ECO_SLICE)/6_2_place.odb $(ECO_COMMON) flow/wvac_slice/route.tcl FORCE
+$(ECO_SLICE)/stamps/global_route: $(ECO_SLICE)/6_3_repair.odb $(ECO_COMMON) flow/lib/eco_congestion.tcl flow/wvac_slice/route.tcl FORCE
 	$(eco_stamp)
-$(ECO_SLICE)/6_3_global_route.odb: $(ECO_SLICE)/stamps/global_route
-	$(call eco_openroad,6_3_global_route,global_route)
+$(ECO_SLICE)/6_4_global_route.odb: $(ECO_SLICE)/stamps/global_route
+	$(call eco_openroad,6_4_global_route,global_route)
 
 # DETAILED ROUTE
 # A session that ends with code 3 has listed unchanged nets that lost their wires to pin access
 # (DRT-1231), and is run again, twice at most.
-$(ECO_SLICE)/stamps/route: $(ECO_SLICE)/6_3_global_route.odb $(ECO_COMMON) FORCE
+$(ECO_SLICE)/stamps/route: $(ECO_SLICE)/6_4_global_route.odb $(ECO_COMMON) FORCE
 	$(eco_stamp)
-$(ECO_SLICE)/6_4_route.odb: $(ECO_SLICE)/stamps/route
+$(ECO_SLICE)/6_5_route.odb: $(ECO_SLICE)/stamps/route
 	@rm -f $(ECO_SLICE)/reports/eco_reroute.txt
 	@for attempt in 1 2 3; do \
 	  echo "ECO route, attempt $$attempt"; \
-	  status=0; $(ECO_ENV) ECO_STEP=route $(TIME) -o $(ECO_SLICE)/logs/6_4_route$$attempt.time $(ECO_OPENROAD) \
-	    flow/wvac_slice/eco.tcl > $(ECO_SLICE)/logs/6_4_route$$attempt.log 2>&1 || status=$$?; \
+	  status=0; $(ECO_ENV) ECO_STEP=route $(TIME) -o $(ECO_SLICE)/logs/6_5_route$$attempt.time $(ECO_OPENROAD) \
+	    flow/wvac_slice/eco.tcl > $(ECO_SLICE)/logs/6_5_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
-	  [ $$status -eq 3 ] || { tail -20 $(ECO_SLICE)/logs/6_4_route$$attempt.log; exit 1; }; \
+	  [ $$status -eq 3 ] || { tail -20 $(ECO_SLICE)/logs/6_5_route$$attempt.log; exit 1; }; \
 	done; echo "the ECO route still stopped on pin access after three attempts"; exit 1
 
 # FILL, EXTRACTION AND TIMING
 # Extraction has a session of its own, because it rewrites the wires of the database it reads.
-$(ECO_SLICE)/stamps/final: $(ECO_SLICE)/6_4_route.odb $(ECO_COMMON) FORCE
+$(ECO_SLICE)/stamps/final: $(ECO_SLICE)/6_5_route.odb $(ECO_COMMON) FORCE
 	$(eco_stamp)
 $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final.v $(ECO_SLICE)/6_final.def &: $(ECO_SLICE)/stamps/final
 	$(call eco_openroad,6_final,final)
@@ -175,8 +178,8 @@ eco-slice-cones: $(ECO_SLICE)/eco_edits.txt
 eco-slice-place: $(ECO_SLICE)/6_2_place.odb
 eco-slice-check: $(ECO_SLICE)/reports/eco_recheck.txt
 eco-slice-estimate: $(ECO_SLICE)/reports/eco_estimate_after.txt
-eco-slice-repair-probe: $(ECO_SLICE)/reports/eco_repair_estimate.txt
+eco-slice-repair: $(ECO_SLICE)/6_3_repair.odb
 eco-slice-equiv: $(ECO_SLICE)/reports/eco_equiv.txt
-eco-slice-global-route: $(ECO_SLICE)/6_3_global_route.odb
-eco-slice-route: $(ECO_SLICE)/6_4_route.odb
+eco-slice-global-route: $(ECO_SLICE)/6_4_global_route.odb
+eco-slice-route: $(ECO_SLICE)/6_5_route.odb
 eco-slice: $(ECO_SLICE)/reports/eco_timing_after.txt

@@ -3,29 +3,32 @@ Compare-rule ECO on the routed slice
 
 The ECO's layout stage (``make eco-slice``, ``eco.mk``) starts from the routed frozen slice
 ``build/wvac_slice/6_final.odb`` and writes ``build/eco/wvac_slice``. Its OpenROAD sessions run
-``flow/wvac_slice/eco.tcl`` at 3 threads (``ECO_THREADS``). Yosys and the cone finder
-(``flow/lib/eco_cones.py``) run single-threaded. We ran it up to the global route, which had not
-converged when the run was stopped. The routed figures and the extracted timing at SS and FF were not
-reached.
+``flow/wvac_slice/eco.tcl`` and ``flow/wvac_slice/eco_repair.tcl`` at 3 threads (``ECO_THREADS``).
+Yosys and the cone finder (``flow/lib/eco_cones.py``) run single-threaded. The first runs stopped
+at a global route that did not converge. The stage now repairs the placed ECO and routes it globally
+with overflow 0. Its detailed route had finished one pass, with 117,423 violations, when this record
+was written.
 
 Steps
 -----
 
-=====================  ==============================================  ====================================
-Target                 Step                                            Writes
-=====================  ==============================================  ====================================
-``eco-slice-cones``    patched synthesis, listing of the start         ``1_synth.v``, ``6_0_start.txt``,
-                       database, cone finder                           ``eco_edits.txt``
-``eco-slice-place``    edits, legalization with unchanged cells        ``6_1_cones.odb``, ``6_2_place.odb``
-                       locked, wires taken off the changed nets
-``eco-slice-check``    cone finder again on the placed database        ``reports/eco_recheck.txt``
-``eco-slice-equiv``    Yosys equivalence against the patched netlist   ``reports/eco_equiv.txt``
-``eco-slice-estimate`` both sides on placement estimates               ``reports/eco_estimate_*.txt``
-``eco-slice-global-    full global route                               ``6_3_global_route.odb``
-route``
-``eco-slice-route``    detailed route, rerun on DRT-1231               ``6_4_route.odb``
-``eco-slice``          fill, extraction, timing before and after       ``6_final.*``, ``reports/eco_timing_*``
-=====================  ==============================================  ====================================
+==========================  ==============================================  ======================================
+Target                      Step                                            Writes
+==========================  ==============================================  ======================================
+``eco-slice-cones``         patched synthesis, listing of the start         ``1_synth.v``, ``6_0_start.txt``,
+                            database, cone finder                           ``eco_edits.txt``
+``eco-slice-place``         edits, legalization with unchanged cells        ``6_1_cones.odb``, ``6_2_place.odb``
+                            locked, wires taken off the changed nets
+``eco-slice-check``         cone finder again on the placed database        ``reports/eco_recheck.txt``
+``eco-slice-equiv``         Yosys equivalence against the patched netlist   ``reports/eco_equiv.txt``
+``eco-slice-estimate``      both sides on placement estimates               ``reports/eco_estimate_*.txt``
+``eco-slice-repair``        sizing and buffering on placement estimates,    ``6_3_repair.odb``,
+                            legalization with start cells locked            ``reports/eco_repair*.txt``
+``eco-slice-global-route``  global route of the nets without wires, with    ``6_4_global_route.odb``,
+                            congested unchanged nets taken up               ``reports/eco_congestion*.rpt``
+``eco-slice-route``         detailed route, rerun on DRT-1231               ``6_5_route.odb``
+``eco-slice``               fill, extraction, timing before and after       ``6_final.*``, ``reports/eco_timing_*``
+==========================  ==============================================  ======================================
 
 The start database is hashed into the stamps but is not a prerequisite, so the ECO never rebuilds the
 frozen slice.
@@ -138,40 +141,193 @@ hold at FF     +1.0         +0.9          -0.1
 
 The ECO misses its 60 ps by about ten times. The worst merge path shows why: an existing match net
 (``_49467_``, a NAND3x1) now also drives copied cells and takes 362 ps, and the first copied cell
-(``eco_cell_9957``, NOR2x1) takes 205 ps. The copies keep the synthesis netlist's sizes and buffering,
-and the stage itself has no repair step.
+(``eco_cell_9957``, NOR2x1) takes 205 ps. The copies keep the synthesis netlist's sizes and buffering.
 
-A repair probe beside the stage (``make eco-slice-repair-probe``, ``flow/wvac_slice/eco_repair.tcl``,
-one thread) ran ``repair_design`` and ``repair_timing`` with the post-route repair's margins on the
-placed ECO, on placement estimates. ``repair_design`` found 120 slew and 16 capacitance violations and
-inserted 341 buffers on 102 nets. ``repair_timing`` took the worst setup slack from -566.2 ps after
-``repair_design`` to between -12.5 and -42.3 ps over 3,730 iterations on 1,640 violating endpoints,
-and was still running when it was stopped after 43 minutes. Its
-legalization and its database were not reached. A repair round therefore wins back most of the loss,
-but on this evidence not the 60 ps that the plan keeps.
+Repair round
+------------
 
-Routing
--------
+``make eco-slice-repair`` (``flow/wvac_slice/eco_repair.tcl``) repairs the placed ECO on placement
+estimates, with the post-route repair's slew margin (20%) and setup margin (5 ps), and legalizes it
+with every start cell locked that kept its master. The copied cells and the repair's own cells may
+move. Hold is repaired without a margin, because the unchanged slice already sits at +1 to +10 ps at
+FF and a 10 ps margin would buffer its unchanged paths.
 
-``global_route -start_incremental`` before the edits and ``-end_incremental`` after them ran 75
-minutes on the 17,040 changed nets and then crashed::
+A first probe, at one thread and without a bound, reached -12.5 ps by iteration 3,655 and was stopped
+after 43 minutes. ``-max_iterations`` bounds only the phase that works on the worst path. With
+the total slack phase left on, a first run of the stage reached -29.0 ps at iteration 3,000 and then
+spent another 800 iterations on the total slack while the worst slack fell back to -34.9 ps, and it
+was stopped. The stage therefore runs ``repair_timing -repair_tns 0 -skip_last_gasp -max_iterations
+3000``, which ends::
+
+    final |       8 |    3951 |      300 |     37 |   124 |    +0.4% |  -25.357 |    -1274.7 |    -4137.4 |    644 |
+    [INFO RSZ-0051] Resized 3951 instances: 699 up, 0 up match, 0 down, 3252 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0190] 1022 start cells and 1931 copied cells resized, 675 cells added and 5 removed
+    [INFO FLW-0191] 11536 nets changed by the repair round, 1507 of them lost their wires
+
+``repair_design`` inserted 341 buffers on 102 nets (120 slew and 16 capacitance violations) and
+resized 23 cells. The setup repair inserted 300 buffers, cloned 37 gates, removed 8 buffers and
+swapped pins on 124 cells. The legalization moved 13,738 cells by 0.1 um on average and 12.5 um at
+most, and no locked cell. The session took 25 minutes at 2.2 GB.
+
+Slack on placement estimates, in ps:
+
+=================  ===========  ===================  ================  ==============
+Group              ECO, placed  after                after repair,     frozen,
+                                ``repair_design``    legalized         extracted
+=================  ===========  ===================  ================  ==============
+merge, SS          -533.1       -192.2               -72.2             +65.6
+bank_loop, SS      -447.3       -296.6               -30.7             +76.9
+clk, SS            -580.8       -566.2               -26.7             -54.1
+hold at FF         +0.9         +0.9                 +0.9              +2.2
+=================  ===========  ===================  ================  ==============
+
+The repair's log ends at -25.4 ps over all groups, and the legalized database reads -72.2 ps on merge,
+so the legalization takes back about 45 ps there. The placement estimates of the frozen slice also
+read 15 ps (merge) to 47 ps (clk) better than its extraction.
+
+Global route
+------------
+
+The first global route of the stage reported about half the slice's own routing resources::
+
+    Layer     Direction    Resources     Resources    Reduction (%)          (ECO, placed)
+    M2         Horizontal     281227        195891          30.34%
+    M3         Vertical       382709        271095          29.16%
+    Layer     Direction    Resources     Resources    Reduction (%)          (slice, 4_cts.odb)
+    M2         Horizontal     554302        398136          28.17%
+    M3         Vertical       724356        537274          25.83%
+
+Tracks, routing layers, layer adjustment (0.25 on M2 to M6) and the grid (328 by 166 gcells) were the
+same in both, and the blockages nearly so (29,877 against 29,109). The placed ECO holds no filler
+cell, since the edit removes them. The global router routes only nets
+without wires, and takes the wires and vias of every other net off its capacity as obstructions
+before it reports the original resources. Resource reports alone, on the same settings, show this:
+
+===========================================  ===========  ===========  ============
+Database                                     M2           M3           nets routed
+===========================================  ===========  ===========  ============
+slice before routing (``4_cts.odb``)         554,302      724,356      56,521
+routed slice (``5_route.odb``)               233,090      308,703      0
+placed ECO                                   281,227      382,709      17,040
+placed ECO, every signal wire removed        553,492      724,356      65,291
+===========================================  ===========  ===========  ============
+
+Each wire and via shape is taken off as an obstruction, so the routed slice's wires take 415,653 of
+M3, where its own global route needed 261,963. The layer adjustment is then taken again from what is
+left, so the changed nets had about three quarters of half the slice's tracks. Without any
+congestion iteration the changed nets overflowed by 32,880 with the adjustment and by 9,563 without
+it. We take the adjustment out of the ECO's global route, since the real wires of the other nets
+stand in for the reserve.
+
+Without the adjustment the overflow still stopped falling. On the placed ECO, the overflow by
+iteration was:
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+Iteration  0      2      3      4      6      8      10     13
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+overflow   9,563  5,232  3,192  2,421  1,833  1,678  1,633  1,623
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The test was stopped there. The remaining overflow stays in about 900 gcells around the copied cones,
+where the unchanged wires leave too few tracks for the changed nets' pins to get out. The stage
+therefore routes in rounds. After ten iterations, the unchanged signal nets whose wires cross an
+overflowing gcell lose their wires and are routed with the changed nets. Clock nets and nets with a
+non-default rule keep theirs. A second round that still overflows takes the neighbouring gcells as
+well, and a third round that overflows stops the stage (FLW-0193). On the repaired ECO::
+
+    [INFO FLW-0192] global route 1: overflow 1522
+    [INFO FLW-0194] 2383 unchanged nets through 906 overflowing gcells lost their wires
+    [INFO FLW-0192] global route 2: overflow 0
+
+=========================  ======  ======  ======  ======
+Round, iteration           1, 5    1, 10   2, 5    2, end
+=========================  ======  ======  ======  ======
+overflow                   1,987   1,556   3       0
+=========================  ======  ======  ======  ======
+
+The second round routed 21,605 nets (393,904 um) and reached usage of 33% on M2 and 35% on M3 of the
+remaining resources. The session took 6.5 minutes at 1.9 GB. The congestion report of a round without
+overflow repeats the previous round's gcells, so the stage reads the overflow from the router's own
+table in its log.
+
+An incremental route (``global_route -start_incremental`` before the edits, ``-end_incremental`` after
+them) ran 75 minutes on the 17,040 changed nets and then crashed::
 
     Signal 11 received
      2# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
      3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
 
-The stage now takes a full global route of the placed database. It went into extra iterations to
-remove overflow and had reached iteration 46 of 50, after 57 minutes, when it was stopped. It reports about half
-the routing resources of the slice's own global route (M3 382,709 against 724,356 original), which
-we have not explained. The detailed route with the DRT-1231 retry, the fill, the extraction and the
-reports at SS and FF are written but were not run.
+It was not tried again, since the full route of the nets without wires routes the same nets.
+
+Detailed route
+--------------
+
+``make eco-slice-route`` routes the 21,605 nets without wires on the guides of the second round (the
+17,040 changed by the edits, 1,507 changed by the repair, the repair's 675 new nets and the 2,383 taken
+up for congestion). Every other signal net keeps its wires. Its pin access took 16 minutes at 3 threads
+on a machine shared with other layout runs::
+
+    [INFO DRT-0084]   Complete 34011 groups.
+    [INFO DRT-0267] cpu time = 00:48:28, elapsed time = 00:16:11, memory = 665.54 (MB), peak = 688.45 (MB)
+
+The first pass over the whole slice took 63 minutes at 9.7 GB and left 117,423 violations, against
+16,966 after the same pass of the slice's own route, which then fell to 0 in five more passes::
+
+    [INFO DRT-0199]   Number of violations = 117423.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0  18725   1275  13311    265   8941    338   2746    194   2055
+    eolKeepOut           0  13149      0  10749      0  12008      0   4222      0    786
+    Metal Spacing      232   2785      0   4622      0   1614      0    673      0    157
+    EOL                  0   2906      0   3145      0   1947      0    760      0    107
+    CutSpcTbl            0      0      0      0   3466      0   2361      0    768      0
+    [INFO DRT-0267] cpu time = 03:06:20, elapsed time = 01:02:50, memory = 9371.82 (MB), peak = 9726.21 (MB)
+    Total wire length = 655369 um.
+
+The violations are mostly shorts and end-of-line keep-outs on M2 to M4, which points at the same
+crowding around the copied cones that the global route met. The global route now gives those nets
+no reserve, so a layer adjustment of 0 may cost the detailed route what it saved the global one. This
+was not tested. At 80% of the second pass the count had fallen to 76,897, and the route was stopped there, so
+whether it converges is not known, and fill, extraction and the timing after routing were not reached.
+
+Run times
+---------
+
+======================================================  ==========  ===========
+Session (3 threads)                                     Wall time   Peak memory
+======================================================  ==========  ===========
+listing of the start database                           18 s        0.9 GB
+edit and placement                                      151 s       2.3 GB
+repair round                                            25 min      2.2 GB
+repair round, first run with the total slack phase      27 min      stopped
+global route, two rounds                                6.5 min     1.9 GB
+global route, first form (stopped by FLW-0193)          8.5 min     2.2 GB
+global route tests on the placed ECO (resources only)   about 10 s  0.9 GB
+global route test, adjustment 0, 13 iterations          5.2 min     0.9 GB
+detailed route, pin access and first pass               79 min      9.7 GB
+======================================================  ==========  ===========
 
 Not run
 -------
 
-- Detailed route, fill, extraction and the timing on extracted parasitics before and after. Nets
-  rerouted are counted only as the 17,040 nets that lost their wires.
-- The rest of the Yosys equivalence (1,861 of 8,726 points) and its check on a bad input in its
-  final form.
+- Fill, extraction and the timing on extracted parasitics at SS and FF, before and after
+  (``make eco-slice``), since the detailed route had not ended. The slack above rests on placement
+  estimates alone.
+- A repair after legalization or after routing. The legalization alone cost the merge group about
+  45 ps, and the frozen slice's estimates read 15 to 47 ps better than its extraction, so the routed
+  ECO is expected to miss setup by more than the -72.2 ps above.
+- The cone finder's check and the Yosys equivalence on the repaired database. Both last ran on the
+  placed ECO, and the equivalence was not complete there (6,865 of 8,726 points).
 - Sign-off of ``signoff/wvac_slice_eco.toml``, whose ``files.odb`` and ``files.gds`` are still missing.
-- A repair round inside the stage. The probe above is not part of it and its database was not written.
+  The stage writes no GDS.
+- The global route's stop on a third round with overflow (FLW-0193) was seen once, on a bad input: a
+  first form of the step read its overflow from the congestion report, which repeated the first
+  round's gcells, and stopped a route whose second round had reached 0. The check on a log without a
+  congestion table (FLW-0195) has not been seen to fail.
+- The 2,383 unchanged nets taken up for congestion lose their signed-off routes. They were checked by
+  name only for clock nets among them (none).
+- ``-max_iterations`` of ``repair_timing`` is judged by the two logs above, not by its documentation.
+- The incremental global route was not tried again on the repaired ECO.
+- A global route of the ECO with a reserve (a layer adjustment above 0) together with the rounds that
+  take up congested nets, to see whether the detailed route then starts with fewer violations.

@@ -63,7 +63,8 @@ region lifted for repair      top    global route   -44.3     -3,700    -20.3 FF
 region lifted for repair      top    route          -68.2     -8,717    -37.2 FF   0         0    --          top_fourth_pass.rst
 region lifted for repair      top    sign-off       -87.6     -13,550   -25.4 FF   0         0    7,405       top_fourth_pass.rst
 compare-rule ECO, placed       slice  placement      -580.8    -302,030  +0.9 FF    --        --   --          eco_layout.rst
-clock steps in repair          slice  sign-off       +3.4      0         -0.8 FF    0         0    --          slice_post_route_repair.rst
+clock steps in repair          slice  sign-off       +3.5      0         +1.2 FF    0         0    7,311       slice_post_route_repair.rst
+ECO repair and global route    slice  global route   -72.2     --        +0.9 FF    0         --   --          eco_layout.rst
 clock trunk trial T2           top    clock tree     +0.1      0         -27.2 FF   --        --   --          top_clock_trunk.rst
 repair trial, clock steps      top    sign-off       -90.1     -12,680   -44.5 FF   0         0    --          top_fourth_pass.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================

@@ -470,3 +470,14 @@ final stage, GDS, views        4.8, 0.2, 4.3  2.8
 =============================  ==========  =========
 
 The routes of the two rounds so took about 1 hour 52 minutes, twice the last run's.
+
+After round 2 had run again with the new step (estimate +4.4 ps at SS and +2.6 ps at FF; final layout +3.4 and
++1.3 ps in the flow), the full sign-off run (``-j 8``, 37 minutes) ended::
+
+    SIGNOFF FAIL wvac_slice (not signed off): 27 passed; failed: clocks; ...
+    fail port_skew/func/SS/clk: 0.062744 ns (at most 0.04445), drain_beat_q[4]$_DFF_P_/CLK at 0.4222, mean 0.3594; 5 of 1346 port registers over
+    fail slew/func/TT: 62.314 ps (at most 60), g_bank[3].u_bank.u_forward_gate.enable$_SDFF_PN0_/CLK; 6 of 7191 pins over
+
+Slack passed at every corner in both modes (setup +3.5 ps at SS, hold +1.2 ps at FF), so the slice's timing
+closes, and only the late leaf's clock remains. runs/signoff.csv was written by this run, and the two clock
+misses are in signoff/pending with their cause.

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/eco_nets.tcl
 set corners {SS FF}
 set start_dir $::env(ECO_START)
 set step $::env(ECO_STEP)
@@ -41,25 +42,8 @@ if {$step eq "netlist"} {
 # UNCHANGED CELLS AND NETS
 # As in the post-route repair, a net whose pins change or move loses its wires, and a cell keeps
 # its place unless it is new.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-
 proc start_state {design} {
-  set signatures [dict create]
-  foreach net [$design getNets] {
-    if {![$net isSpecial]} {
-      dict set signatures [$net getName] [net_signature $net]
-    }
-  }
+  set signatures [net_signatures $design]
   set cells [dict create]
   foreach inst [$design getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -207,20 +191,7 @@ if {$step eq "edit"} {
   puts [exec cat $block_dir/reports/eco_place.txt]
 
   # CHANGED NETS
-  set changed {}
-  foreach net [$design getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-      continue
-    }
-    lappend changed $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set changed [unwire_changed_nets $design $signatures]
   set out [open $block_dir/reports/eco_changed_nets.txt w]
   puts $out [join $changed "\n"]
   close $out
@@ -240,17 +211,55 @@ if {$step eq "edit"} {
 }
 
 # GLOBAL ROUTE
-# The changed nets get their guides from a full global route. An incremental one (-start_incremental
-# before the edits) ran 75 minutes in -end_incremental on the 16,786 changed nets and then crashed
-# there (signal 11 in updateDirtyRoutes). The detailed router routes only the nets without wires,
-# so the unchanged nets keep theirs.
+# The global router routes only the nets without wires. The wires and vias of all the others are
+# taken off its capacity as obstructions before it reports its resources, so M3 starts at 382,709
+# of the slice's 724,356. The slice's layer adjustment was then taken again from what was left, and
+# the first route had not converged after 46 of its 50 iterations. Here the other nets' real wires
+# stand in for the reserve, so the adjustment is 0. An incremental route (-start_incremental before
+# the edits) crashed in -end_incremental after 75 minutes (signal 11 in updateDirtyRoutes).
 if {$step eq "global_route"} {
-  read_db $block_dir/6_2_place.odb
+  source flow/lib/eco_congestion.tcl
+  read_db $block_dir/6_3_repair.odb
+  set design [ord::get_db_block]
+  read_timing_libraries SS
+  read_sdc $sdc_file
   source flow/$block/route.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-  global_route -congestion_report_file $block_dir/reports/eco_congestion.rpt -verbose
-  write_db $block_dir/6_3_global_route.odb
+  set_global_routing_layer_adjustment $signal_layers 0
+
+  # CONGESTED NEIGHBOURS
+  # Even without the adjustment, the overflow of the placed ECO stayed at about 1,600 in some 900
+  # gcells around the copied cones, where the unchanged wires leave too few tracks. After a short
+  # first route, the unchanged nets through the gcells that still overflow lose their wires and are
+  # routed again with the changed nets, so that both can go round. A second round takes the
+  # neighbouring gcells as well.
+  set rounds {{10 0} {50 1} {50 1}}
+  set ripped_file $block_dir/reports/eco_ripped_nets.txt
+  file delete $ripped_file
+  set round 0
+  foreach settings $rounds {
+    lassign $settings iterations halo
+    incr round
+    set report $block_dir/reports/eco_congestion$round.rpt
+    set route [list global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $report \
+      -congestion_report_iter_step 5 -verbose]
+    tee -variable route_log $route
+    set overflow [route_overflow $route_log]
+    utl::info FLW 192 "global route $round: overflow $overflow"
+    if {$overflow == 0} {
+      break
+    }
+    if {$round == [llength $rounds]} {
+      utl::error FLW 193 "the ECO's global route still overflows by $overflow after $round rounds, see $report"
+    }
+    lassign [report_congestion $report [$design getDbUnitsPerMicron]] reported gcells
+    set nets [unwire_nets_at $design $gcells $halo]
+    set out [open $ripped_file a]
+    puts $out [join $nets "\n"]
+    close $out
+    utl::info FLW 194 "[llength $nets] unchanged nets through [llength $gcells] overflowing gcells lost their wires"
+  }
+  write_db $block_dir/6_4_global_route.odb
   exit
 }
 
@@ -260,7 +269,7 @@ if {$step eq "global_route"} {
 # the route is run again in a new session: the session ends with code 3 and lists them in
 # eco_reroute.txt.
 if {$step eq "route"} {
-  read_db $block_dir/6_3_global_route.odb
+  read_db $block_dir/6_4_global_route.odb
   set design [ord::get_db_block]
   set reroute_file $block_dir/reports/eco_reroute.txt
   if {[file exists $reroute_file]} {
@@ -297,7 +306,7 @@ if {$step eq "route"} {
     utl::warn FLW 181 "pin access stopped the route on [join $nets {, }]"
     exit 3
   }
-  write_db $block_dir/6_4_route.odb
+  write_db $block_dir/6_5_route.odb
 
   set markers [drt::detailed_route_num_drvs]
   if {$markers > 0} {
@@ -310,7 +319,7 @@ if {$step eq "route"} {
 
 # FILL AND FINAL DATABASE
 if {$step eq "final"} {
-  read_db $block_dir/6_4_route.odb
+  read_db $block_dir/6_5_route.odb
   set fillers {}
   foreach vt {R L SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

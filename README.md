@@ -15,11 +15,11 @@ Run records are in [runs/](runs/).
 ## Targets and results
 
 Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR, clock and sign-off
-figures come from its post-route repair with the scaled wire estimate, in the flow of this commit, on the
-routed database of its rebuild with the flow of commit `490e6d1` (runs/slice_post_route_repair.rst). The
-top's figures come from its fourth pass with the flow of this commit (runs/top_fourth_pass.rst),
-which was built on the views of that rebuild's final layout before the scaled estimate (slice setup -54.1
-ps); the flat timing figures come from the same pair. The layout target rows come from the earlier final
+figures come from its post-route repair with the clock steps, in the flow of this commit, on the routed
+database of its rebuild with the flow of commit `490e6d1` (runs/slice_post_route_repair.rst). The top's
+figures come from its fourth pass (runs/top_fourth_pass.rst), whose flow is this commit's for the top, and
+which was built on the views of that rebuild's final layout before any post-route repair change (slice setup
+-54.1 ps); the flat timing figures come from the same pair. The layout target rows come from the earlier final
 layouts of the flows of commits `f2226f2` (slice) and `10300e3` (top). The design is not signed off: only a
 `signoff run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signoff/pending.
 
@@ -35,13 +35,13 @@ layouts of the flows of commits `f2226f2` (slice) and `10300e3` (top). The desig
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -25.5 ps, 19 endpoints (bank 0 request words, vector inputs); the post-route repair reaches +5 ps and its routes take back 39 and 30 ps | runs/slice_post_route_repair.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | +3.6 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
+| slice setup at SS, 889 ps, extracted | no miss | +3.5 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | +1.2 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
 | slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.6 / +77.1 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | 0.67% (met; estimate, 2 mW a macro) | slice sign-off |
 | top static IR drop | 2% (the top's share of 3%) | VDD 1.23%, VSS 1.02% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (`check_ir_shares.py`, passes) (estimate) | top sign-off, runs/top_fourth_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers met; clock slew 65.9 ps at TT on 6 of 7,191 pins, behind a split leaf clone whose input already has 88 ps | slice sign-off |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 62.7 ps at SS on 5 of 1,346 (late leaf behind the repair's clock repeater); clock slew 62.3 ps at TT on 6 of 7,191 pins | slice sign-off |
 | top setup at SS, 889 ps, extracted | no miss | -87.6 ps, 481 endpoints (flush_ready to the flush data enables, fragment capture) | top sign-off, runs/top_fourth_pass.rst |
 | top hold, extracted | no miss | -25.4 ps at FF, 828 endpoints, all fragment inputs | top sign-off, runs/top_fourth_pass.rst |
 | top global-route overflow | none | 0 | runs/top_fourth_pass.rst |
@@ -73,14 +73,14 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its repaired final layout ends in SIGNOFF OPEN with 26
-  checks passing: setup misses by 25.5 ps on 19 endpoints and 6 clock pins reach 65.9 ps of slew at TT, both in
-  signoff/pending (runs/slice_post_route_repair.rst). The post-route repair now estimates the nets that it
-  changes with the wire RC scaled to their routed values, which halved its second round's give-back (30 ps
-  against 59), but its first round's route still takes back 39 ps. The bank 0 request words are clocked 69 ps
-  before their launch register behind the crossbar's request clock gate, whose leaves launch with hundreds of
-  ps to spare; a useful-skew delay there is the next fix and is not built. A repair margin of 30 ps at the
-  global route made that stage worse (-36.1 against -7.2 ps) and was taken out.
+- Neither level is signed off. The slice's full run on its repaired final layout ends in SIGNOFF FAIL with 27
+  checks passing and only clocks failing: slack passes at every corner (setup +3.5 ps, hold +1.2 ps), after
+  the post-route repair gained a useful-skew step on gated leaves, a clock slew repeater on long branches and
+  a delay cell for hold that the resizer leaves. The repeater on the late leaf's branch moved five of its
+  port registers 62.7 ps past the mean (44.45 ps allowed), and that leaf's split clone still reaches 62.3 ps
+  of slew at TT; both are in signoff/pending, and the run was not repeated with them listed. The branch must
+  be buffered when the tree is built (runs/slice_post_route_repair.rst). Each repair round's route stopped
+  once on pin access and ran twice, so the two rounds' routes took 1 hour 52 minutes.
 - The top's full run on its fourth pass (runs/top_fourth_pass.rst) ends in SIGNOFF FAIL: setup -87.6 ps (481
   endpoints), hold -25.4 ps at FF (828 fragment inputs), one slew pin and 13 pclk clock pins at 149.4 ps fail,
   and three pending rows (output setup, port skew, IR) no longer matched a miss and were taken out after the
@@ -88,17 +88,25 @@ Open:
   routing now pass. The top was built on the slice's views from before the scaled estimate, and its own
   post-route repair, on the plain estimate, made setup worse (-68.2 to -89.4 ps in the flow). The resizer's
   legalization of hold buffers inside the input station's region is fixed by lifting the region during repair.
+  A second post-route repair of the fourth pass, with the slice's scaled estimate and clock steps, gave
+  setup -90.1 ps and hold -44.5 ps at FF (a pclk repeater delayed a scan hop's register), so those settings
+  were left on the slice. The top's worst setup is the fan-out of `flush_ready` to the 512 `flush_data`
+  enables, which no estimate of the repair sees.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
-  now share the window input by input, but the top's latency (732 ps at SS, routed) leaves too little; a trunk with the
-  tree builder below its taps, at about 450 ps, is planned and not built.
+  share the window input by input, but 260 inputs are still short by up to 9 ps. Trials of a clock trunk at
+  the clock-tree stage (runs/top_clock_trunk.rst) showed that the slice feed bounds the top's latency at about
+  580 ps there, not the planned 450; a trunk with four taps closed every window at that stage but needed 2,905
+  hold buffers, and no trial is in the flow.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
   frozen one, over twice the plan's estimate. Its layout stage on the routed slice (`make eco-slice`,
   runs/eco_layout.rst) copies the changed cones into the database (12,041 cells added, 3,625 removed, no
   frozen cell moved), but on placement estimates the merge stages fall to -533 ps and the bank loop to -447
-  ps against the 60 ps kept, the stage has no repair round yet, its incremental global route crashed and its
-  full global route had not converged when stopped, and its equivalence run is incomplete. No ECO layout,
+  ps against the 60 ps kept. The stage now has a repair round (merge -72.2 ps, bank loop -30.7 ps on
+  placement estimates) and a global route that ends with no overflow after rerouting the unchanged nets
+  through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
+  in its second, and its equivalence run is incomplete. No ECO layout,
   ECO sign-off or hand-off view exists. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
 - `make signoff` now runs three jobs and records both sign-off runs, but it has not been run in one piece:
