@@ -145,6 +145,7 @@ include checks.mk
 include eco.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
+include handoff.mk
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off run of each, and the project's own checks on the

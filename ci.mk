@@ -2,13 +2,13 @@
 # Every step runs even when another fails. A step leaves its log in build/ci/STEP.log and its verdict in
 # build/ci/STEP.result, and ci counts the verdicts at the end.
 .PHONY: ci ci-steps ci-bench-wvac_slice ci-bench-wvac ci-flow-wvac_slice ci-early-wvac_slice ci-early-wvac \
-  ci-floorplan-wvac_slice ci-xcheck ci-latency ci-model
+  ci-floorplan-wvac_slice ci-xcheck ci-latency ci-model ci-handoff
 
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 SIGNOFF_CORES ?= 4
 comma := ,
-CI_STEPS := bench-wvac_slice bench-wvac flow-wvac_slice early-wvac_slice early-wvac floorplan-wvac_slice xcheck latency model
+CI_STEPS := bench-wvac_slice bench-wvac flow-wvac_slice early-wvac_slice early-wvac floorplan-wvac_slice xcheck latency model handoff
 
 # $(call ci_step,NAME,COMMAND)
 define ci_step
@@ -65,3 +65,7 @@ ci-latency:
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
+
+# HAND-OFF MANIFEST CHECK ON BAD INPUTS
+ci-handoff:
+	$(call ci_step,handoff,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-selftest)

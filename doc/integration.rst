@@ -5,7 +5,78 @@ Wryneck-VAC integration notes
 Each shader core holds one Wryneck-VAC. The block sits between the shader core's fragment crossbar, which
 drives its west edge, and tile writeback, which takes the drained tiles from its east edge. The APB registers
 hang on the core's configuration bus. The ports, their budgets and everything seen at them are specified in the
-interface document. These notes cover what the surrounding design must do.
+interface document. These notes cover what the surrounding design must do, what the hand-off views contain
+and where the block still misses its targets.
+
+The top's measured figures below come from the run record *Top fourth pass: repair with the station's region
+lifted, first routed top on the rebuilt slice*, and the slice's from the record *Slice: post-route repair on
+the routed slice*, section *Clock slew and useful skew*, unless another record is named. The tables give the
+section of the record. The views' own figures come from the record *Hand-off views: the top's timing models
+and the collected folder*. Every figure that rests on the bank macro's typical-only model of
+``fakeregfile_64x64`` is marked as an estimate. These are all of the slice's timing, power and IR drop, and
+so every top figure that times or loads the slices.
+
+
+Ports and pin edges
+===================
+
+All signal pins are on M4. The north and south edges carry no pin.
+
+=====  ========================================================================  ====  ============
+Edge   Ports, south to north                                                     Pins  Pitch
+=====  ========================================================================  ====  ============
+west   ``frag_word`` lanes 15 to 8 (bit 1023 at the south end), ``frag_pixel``,  1203  0.192 um
+       ``frag_lane_en``, ``frag_tile_end``, ``frag_ready``, ``frag_valid``,
+       ``frag_word`` lanes 7 to 0 (bit 0 at the north end)
+east   ``flush_data[255:0]``, ``flush_last``, ``flush_valid``, ``flush_ready``,  636   0.288 um
+       ``rst_n``, ``clk``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``, ``flush_data[511:256]``, APB ports, ``presetn``, ``pclk``
+=====  ========================================================================  ====  ============
+
+The west pins run from y = 6.6 to 237.4 um, with the pixel, lane enable and control pins in the middle (104.9
+to 139.1 um). The east pins run from y = 47.1 to 230.0 um. ``clk`` lies at y = 122.0 um, the height of the
+spine, which is the horizontal band between the north and south slices, and ``pclk`` at the north end. The
+shader core's crossbar should keep the west edge's order to avoid crossing 1,200 wires at the boundary.
+
+The fragment source launches across its own crossbar, so it takes the larger part of the cycle on the west
+edge, and the block's ``frag_ready`` comes from a register beside its pin to leave the source the same share on
+the return path. The flush stream and APB budgets leave both sides about half of the cycle. The budgets
+themselves are given in the interface under *Top ports*.
+
+
+Clocks
+======
+
+- ``clk`` is the shader core's clock. The block's own tree is balanced to the slices' insertion
+  delay, and its port budgets count from the mean clock arrival at its port registers. The fragment source and
+  tile writeback must be timed against the same ``clk`` tree, with their own skew inside their share of the
+  budget.
+- ``pclk`` is the configuration bus clock, with no phase relation to ``clk``.
+- In the shift mode both clocks come from the tester.
+
+The periods are given in the interface under *Top ports*.
+
+The budgets count from the port registers, so the chip's tree must bring ``clk`` to the block's pin one top
+latency ahead of the neighbours' registers. The timing models count every arc from the clock pin and so include
+that latency:
+
+=================================================  ================  ================  =======================
+Figure                                             SS                FF                Source
+=================================================  ================  ================  =======================
+top's mean arrival at its registers, routed        732.9 ps          not read          *Detailed route*
+top's mean arrival, global route after repair      713 ps            418 ps            *Global route*
+spread of the top's register arrivals, routed      139.7 ps          not read          *Detailed route*
+slices' mean in flat timing, top's at 732.1 ps     699.2 ps          not read          *Flat timing*
+slice's mean arrival at its port registers         359.4 ps          not read          slice's sign-off
+``clk`` tree path in the top's model, min / max    344.5 / 801.5 ps  199.8 / 473.2 ps  views record (estimate)
+``clk`` tree path in the slice's model, min / max  275.2 / 403.5 ps  147.7 / 236.1 ps  views record (estimate)
+``clk`` to ``flush_valid`` in the top's model      1,002.5 ps        545.5 ps          views record (estimate)
+``frag_word`` hold to ``clk`` in the top's model   605.4 ps          370.5 ps          views record (estimate)
+=================================================  ================  ================  =======================
+
+The ``pclk`` tree is wide. In the shift mode at FF the APB response registers are clocked at 197.0 ps and the
+status synchronizer at 313.3 ps (*Flat timing*), and 13 ``pclk`` clock pins exceed the slew limit (see *Known
+misses and estimates*).
 
 
 Resets
@@ -24,40 +95,69 @@ place the first rows of the next tile into the missing rows of the cut-off one.
   shows the reset in ``STATUS.CORE_RESET`` and ``STATUS.READY``.
 - In ``scan_mode`` both reset pins reach the logic directly, so the tester controls reset.
 
-
-Clocks
-======
-
-- ``clk`` is the shader core's clock. The block's own tree is balanced to the slices' insertion
-  delay, and its port budgets count from the mean clock arrival at its port registers. The fragment source and
-  tile writeback must be timed against the same ``clk`` tree, with their own skew inside their share of the
-  budget.
-- ``pclk`` is the configuration bus clock, with no phase relation to ``clk``.
-- In the shift mode both clocks come from the tester.
-
-The periods are given in the interface under *Top ports*.
-
-Both clock pins lie on the east edge. ``clk`` enters at the height of the spine, the horizontal band between
-the north and south slices.
+In the functional mode the constraints bound the path from ``rst_n`` to its synchronizer to one ``clk`` period
+(889 ps) and from ``presetn`` to one ``pclk`` period (10 ns), with no hold check. In the shift mode both are
+bounded to 5 ns. The chip's reset wiring must meet the same bounds.
 
 
-Port budgets and pin edges
-==========================
+Slice ports
+===========
 
-The fragment source launches across its own crossbar, so it takes the larger part of the cycle on the west
-edge, and the block's ``frag_ready`` comes from a register beside its pin to leave the source the same share on
-the return path. The flush stream and APB budgets leave both sides about half of the cycle.
+The top places ``wvac_slice`` four times, and the one budget of the interface under *Slice ports* serves every
+instance, because the north slices are mirror images of the south ones with the same pin order along x:
 
-All signal pins are on M4, and the supply pins are the block's M9 straps.
+==========================  ===========  ===================  ==========================  ======================
+Instances                   Orientation  Pin edge             Inputs arrive               Outputs valid
+==========================  ===========  ===================  ==========================  ======================
+``u_slice0``, ``u_slice2``  R0           north, on the spine  622 ps after the slice's    267 ps after it
+                                                              mean clock arrival
+``u_slice1``, ``u_slice3``  MX           south, on the spine  622 ps                      267 ps
+==========================  ===========  ===================  ==========================  ======================
 
-- West edge: the fragment interface. ``frag_valid``, ``frag_ready``, ``frag_tile_end``, ``frag_lane_en`` and
-  ``frag_pixel`` lie at the middle of the edge. Lanes 0 to 7 of ``frag_word`` lie above them and lanes 8 to 15
-  below. The shader core's crossbar should keep the same order to avoid crossing 1,200 wires at the boundary.
-- East edge: ``flush_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_mode``,
-  ``scan_in`` and ``scan_out``.
+The slice's 1,357 signal pins are on M5 at a pitch of 0.096 um, from x = 28.4 to 158.6 um of its 187.056 um
+width, with ``clk`` at x = 93.1 um. The slice's port registers are clocked within 42.4 ps of the
+mean at SS, against the 44.45 ps that sign-off allows.
 
-The block's planned outline, power and static drop are given in the plan. Its 3% static drop per rail is
-counted from the M9 pins, so the drop of the chip's grid above them comes on top of it.
+
+Power and static IR drop
+========================
+
+===================================================  ==========================  ===========================
+Figure                                               Value                       Source
+===================================================  ==========================  ===========================
+slice power, sustained workload                      87.0 mW (estimate)          slice's sign-off
+block power in the top's sign-off                    392.5 mW (estimate)         *Sign-off*
+slice static drop, VDD / VSS (share 1%)              0.67% / 0.64% (estimate)    slice's sign-off
+top's own static drop, VDD / VSS (share 2%)          1.23% / 1.02% (estimate)    *Sign-off*, total less slice
+both levels, VDD / VSS (limit 3%)                    1.9% / 1.66% (estimate)     *Sign-off*
+===================================================  ==========================  ===========================
+
+The plan counted 166 mW for the block, and the records do not explain the difference. The slice's figures take
+2 mW for each bank macro on top of its model. The top's drop analysis loads each slice as one block at its own
+run's power (record *Top second pass: clock balance, grid over the slices, slice after post-route repair*). The
+drop is counted from the block's M9 supply pins, so the drop of the chip's grid above them comes on top of it.
+
+
+Layout, layers and keep-outs
+============================
+
+======================  ==================================  ==================================
+Item                    Top (``wvac``)                      Slice (``wvac_slice``)
+======================  ==================================  ==================================
+outline                 462.672 x 244.08 um                 187.056 x 95.04 um
+signal routing          M2 to M7 (clock M4 to M7)           M2 to M6 (clock M4 to M6)
+supply                  M7 to M9 over the slices' M6        rails on M1 and M2, straps on M5
+                                                            and M6
+supply pins             M9 straps, 23 for each net, 1.6 um  M6 straps, 18 for each net,
+                        wide at a pitch of 21.6 um          0.288 um wide
+abstract blockages      M1 to M9 over the whole outline     M1 to M6 over the whole outline
+======================  ==================================  ==================================
+
+The chip may route nothing over the block, since the abstract blocks every metal layer over the whole outline.
+The blockages cover the M9 supply pins as well. OpenROAD reaches pins through such blockages, as the top does
+on the slice's abstract, and another router must do the same. In the same way the slice's abstract leaves the
+top only M7 for signals over a slice, and M7 to M9 for its supply. The widest channel between the slices and
+the die edges is 8.2 um (record *Top first pass to GDS on the routed slice*).
 
 
 Scan
@@ -70,34 +170,137 @@ within its functional output budget, which a slice across the die could not meet
 domain, so no chain crosses clocks. Every chain inverts at each flip-flop (the scan flops have only QN), so a
 chain's polarity follows from its length; the stitcher's chain report gives both.
 
-==========  ==============================================  ===========  =========================
-Chain       Content                                         Shift clock  Planned length
-==========  ==============================================  ===========  =========================
-0 to 15     top segment, slice chain k % 4, one port flop   ``clk``      about 2,450 flip-flops
-16          APB registers and ``pclk`` synchronizers        ``pclk``     a few tens of flip-flops
-==========  ==============================================  ===========  =========================
+==========  ==============================================  ===========  ===================================
+Chain       Content                                         Shift clock  Length
+==========  ==============================================  ===========  ===================================
+0 to 15     top segment, slice chain k % 4, one port flop   ``clk``      2,453 or 2,454 flip-flops
+16          APB registers and ``pclk`` synchronizers        ``pclk``     a few tens of flip-flops (planned)
+==========  ==============================================  ===========  ===================================
 
-A load of the longest chain takes about 24 us at the shift period. During shift ``scan_en`` and ``scan_mode``
+The lengths of chains 0 to 15 were read in the record *Top first pass to GDS on the routed slice*, where the
+scan shift check passed all 17 chains on the final netlists. The length of chain 16 has not been recorded. A
+load of the longest chain takes about 24.5 us at the shift period. During shift ``scan_en`` and ``scan_mode``
 are 1, and the chain ports leave half of the shift period to the tester.
+
+
+Compare-rule ECO
+================
+
+The ECO changes the compare rule from depth alone to the whole word (plan, *Compare rule*). It keeps the
+block's ports, outline, slice pins and pin order and the budgets of both levels, and it leaves the top's own
+logic as it is. Tile writeback sees a difference only in the drained words:
+
+=======================================  ============================  ============================
+Item                                     Frozen design                 ECO
+=======================================  ============================  ============================
+depth tie on one pixel                   earlier vector, lowest lane   lowest primitive ID
+pixel hit only at depth ``FFFF_FFFF``    drains as all ones            drains with its word
+slice cells at synthesis                 44,794                        53,078
+slice flip-flops                         7,191                         7,447
+slice layout                             routed, sign-off fails on     cones copied into it, not
+                                         clocks only                   yet routed
+merge and bank-loop setup slack, SS      +65.6 / +76.9 ps, extracted   -72.2 / -30.7 ps, placement
+                                                                       estimates after repair
+=======================================  ============================  ============================
+
+The cell counts come from the record *Compare-rule ECO on the RTL*, and the layout figures from the record
+*Compare-rule ECO on the routed slice*. The edit added 12,041 cells and removed 3,625 without moving a frozen
+cell. The 256 added flip-flops are the low halves of the banks' forward registers. They are on no scan chain,
+so shift mode neither controls nor observes them. The ECO's detailed route left 117,423 violations after its
+first pass and was stopped in its second, and its equivalence run is incomplete, so no ECO layout, view or
+sign-off exists yet. Every bench run and the tie run pass on the ECO's RTL at both levels.
+
+
+Known misses and estimates
+==========================
+
+Neither level is signed off. The slice's last full run ends in SIGNOFF FAIL on slack, its clocks failing only on two pending rows that no longer matched a miss. The top's
+ends in SIGNOFF FAIL on slack and clocks with electrical open, and its ir check failed only on a pending row
+that no longer matched a miss. Every miss is listed in the project's pending list:
+
+===========================================  ==============================================================
+Miss                                         Figure
+===========================================  ==============================================================
+slice setup at SS                            -6.3 ps on one input register (``in_word[811]``)
+slice hold at FF                             -0.9 ps on three input registers (``in_word[176]``), in both
+                                             modes
+top setup at SS                              -87.6 ps, 481 endpoints, worst from ``flush_ready`` to the
+                                             ``flush_data`` enables, then the fragment capture registers
+                                             (-33.7 ps)
+top hold at the fragment inputs              -10.3 ps at SS, -18.5 ps at TT, -25.4 ps at FF (828
+                                             endpoints), in both modes
+top data slew                                one pin at 326.8 ps at SS against 320 ps
+top ``pclk`` clock slew                      149.4 ps at TT against 60 ps, 13 of 10,548 clock pins
+flat timing across both levels               setup -63.9 ps at SS, hold -46.3 ps at FF (func) and -61.0 ps
+                                             at the ``apb_prdata`` outputs (shift)
+===========================================  ==============================================================
+
+Read against the budgets, the setup miss means that tile writeback would have to present ``flush_ready``
+about 88 ps earlier than its budget allows, and the hold miss that the fragment source would have to hold its
+outputs about 25 ps past the mean clock arrival at FF, until the block is mended. The fragment inputs' window is
+set by the 5% derate on the whole clock latency with no common-path credit, and 260 inputs are short by up to
+9 ps (record *Top: clock trunk trials at the clock-tree stage*).
+
+The current pair of layouts is not one build. The top's fourth pass was built on the slice's views from before
+the scaled wire estimate (slice setup -54.1 ps in the flow), and its GDS holds that slice, while the slice's
+figures above are those of the later repaired slice. A hand-off taken from one build folder is consistent,
+but the top has not yet been built on the repaired slice.
+
+These figures are estimates or were not fully checked:
+
+- every figure that rests on the bank macro's typical-only model, as listed at the head of these notes,
+  the timing models of both levels included,
+- DRC, which ran on sampled windows only (235 of 1,175 at the top, 38 of 190 in the slice),
+- the scan shift check, which is zero-delay,
+- the top's hold repair, which stops after 500 rounds at global route, and its detailed route, which stops
+  after 20 iterations,
+- the slice's surviving mutants, which change no output of the top (record *Mutants*).
 
 
 Hand-off views
 ==============
 
-Both levels are handed over with the same set of views, built from the checkout by the Makefile:
+``make handoff`` collects both levels' views into ``build/handoff``, each by a make dependency on the stage that
+writes it, so it builds whatever is missing. ``HANDOFF_BUILD`` selects the build, ``frozen`` by default. With
+``HANDOFF_BUILD=eco`` it takes the ECO slice's netlist and SPEF from the ECO's layout stage, and the routed
+frozen slice once the ECO has run on it, since the ECO reads that database and never rebuilds it. It stops with
+an error on the first view that no stage of the ECO writes yet (the slice's GDS, abstract and models, and every
+view of the top), even when a file of that name is there.
 
-======================  ================================================================================
-View                    Content
-======================  ================================================================================
-GDS                     the routed layout of the slice and of the top, the slices placed inside the top
-LEF                     the abstract of each level, with pins and obstructions
-Liberty                 timing of each level at SS, TT and FF, each written from a session of one corner
-netlist                 the final Verilog netlist of each level
-SPEF                    parasitics extracted from the final layout of each level
-SDC                     the constraints of each mode (func and shift) and of the slice's spine budget
-ECO database            the routed slice database on which the compare-rule ECO is applied
-======================  ================================================================================
+They go into a folder for each level (``wvac_slice/`` and ``wvac/``) and ``constraints/``:
 
-The slice budget, given in the interface under *Slice ports*, serves all four instances. The bank macro's
-timing and power come from a typical-only model of ``fakeregfile_64x64``, so every figure that rests on them
-is an estimate.
+====================================  ====================================================================
+File                                  Content and how it is made
+====================================  ====================================================================
+``wvac_slice.gds``                    the slice's routed and filled layout, from its GDS stage
+``wvac.gds``                          the top's layout with the slice's merged in, from its GDS stage
+``wvac_slice.lef``, ``wvac.lef``      abstract with pins and blockages, written in the slow corner's view
+                                      run (``write_abstract_lef``) with its blockages widened to the
+                                      whole outline, the top's by ``make wvac-final-views``
+``*_SS.lib``, ``_TT``, ``_FF``        timing model of each level at each corner, written by
+                                      ``write_timing_model`` in a run of that corner alone from the
+                                      final database, its SPEF and the flow's SDC without driving cells
+                                      (estimate)
+``wvac_slice.v``, ``wvac.v``          final Verilog netlist without fill cells, the top's with the slices
+                                      as instances of ``wvac_slice``
+``wvac_slice.spef``, ``wvac.spef``    parasitics of the final layout, extracted once with the platform's
+                                      single RC rule file. No other extraction corner exists, and the flow
+                                      and the view runs read this one file at every corner
+``constraints/*.sdc``                 sign-off mode files of each level (``*_func``, ``*_shift``), the
+                                      slice's spine budget (``wvac_slice_interface.sdc``) and the files
+                                      that they source, copied from the checkout
+``wvac_slice_eco_start.odb``          the routed slice's final database, on which the compare-rule ECO is
+                                      applied
+``manifest.txt``                      every file above with its SHA-256, the build and the commit of the
+                                      checkout
+====================================  ====================================================================
+
+The SDC files source each other by their path in the checkout, so they keep the ``constraints/`` folder, and
+each mode file also sources the sign-off's own ``sdc.tcl`` for ``at_mean_arrival``, which takes each budget
+from the register nearest the mean clock arrival. A reader without the sign-off must replace those lines.
+The manifest names the checkout's commit, and notes uncommitted changes in it. A view that its stage did not
+rebuild can come from an earlier commit, since the stages follow the content of their inputs.
+
+``make handoff`` ends with a check that every view is listed in the manifest, present, not empty and as
+hashed, and that every file an SDC sources is there. ``make handoff-check`` runs the check on the folder as it
+stands, and ``make handoff-selftest`` runs it on good and spoiled folders of its own.

@@ -487,6 +487,20 @@ insertion delay. Each clock gate or ungated leaf above a port register is then s
 delay buffers ahead of an early one or by moving a late one to an earlier tree net nearby. Both are set once on
 the tree's estimated wires and again on the global route's, because the routed tree came out about 90 ps slower.
 
+In the slice, the tree builder stands its upper levels in the register-dense north half and clusters the few
+registers of the south channel, beside the bank macros, into leaves up to 92 um wide, hung on branches up to
+100 um long. The slice's clock tree stage therefore splits every leaf wider than the 50 um cluster diameter at
+the widest gaps between its registers. A group joins a nearby leaf with room, or gets a clone of the leaf buffer
+placed at it. A leaf buffer more than 60 um from its branch driver then gets a clone of that driver of its own,
+fed from the same net and placed halfway, so the number of stages stays as the builder made it. On the placed
+slice this took the latest register from 430 to 402 ps at SS (mean 367 ps) and the worst clock pin slew from 86
+to 52 ps, and the port registers of the drain stream from 418 to 365 ps.
+
+The top's pclk tree has 54 clock pins in two groups 400 um apart, the APB registers in the east region and the
+APB reset and accept synchronizers in the west region. The builder drives both groups straight from its first
+level, so the top's clock-tree stage gives every group of registers more than 60 um from its net's driver a leaf
+buffer of its own, placed at the group (runs/top_pclk_tree.rst).
+
 Port budgets count from the mean clock arrival, and sign-off gives the launch and the capture clock paths of
 a port path no common-path credit, so the 5% derate acts on the whole latency on both sides. A fragment input
 therefore loses about a tenth of the top's latency from its setup-hold window at each corner, on top of the

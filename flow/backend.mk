@@ -21,7 +21,7 @@ define backend_openroad
 endef
 
 # CLOCK TREE
-$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/clock_gates.tcl flow/lib/macro_clocks.tcl flow/lib/corners.tcl \
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/cts.tcl flow/lib/clock_leaves.tcl flow/lib/clock_gates.tcl flow/lib/macro_clocks.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl flow/wvac_slice/cts.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
@@ -46,7 +46,7 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 # route session that ends with code 3 has listed nets to reroute and is run again, twice at most.
 # The incremental route gives the new and moved cells real wires and costs some of the repair's
 # slack, so a second round repairs the first round's routed database on its own extraction.
-REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
+REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
   flow/wvac_slice/repair.tcl
 $(SLICE_DIR)/stamps/repair: $(SLICE_DIR)/5_route.odb $(REPAIR_INPUTS) FORCE
 	$(backend_stamp)

@@ -38,7 +38,8 @@ $(TOP_DIR)/slice_abstract.ok: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_VIEWS
 
 # CLOCK TREE
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
-    flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/corners.tcl \
+    flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/clock_leaves.tcl \
+    flow/lib/clock_far_registers.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
@@ -61,7 +62,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 # POST-ROUTE REPAIR
 # One round of repair on the routed top's extracted parasitics and an incremental detailed route, in
 # the slice's script. A route session that ends with code 3 has listed nets to reroute.
-TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
+TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
   flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl
 $(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
 	$(top_backend_stamp)

@@ -67,6 +67,10 @@ clock steps in repair          slice  sign-off       +3.5      0         +1.2 FF
 ECO repair and global route    slice  global route   -72.2     --        +0.9 FF    0         --   --          eco_layout.rst
 clock trunk trial T2           top    clock tree     +0.1      0         -27.2 FF   --        --   --          top_clock_trunk.rst
 repair trial, clock steps      top    sign-off       -90.1     -12,680   -44.5 FF   0         0    --          top_fourth_pass.rst
+split clock tree               slice  clock tree     -38.3     -1,136    +6.0 FF    --        --   --          slice_clock_tree.rst
+split clock tree               slice  global route   -4.6      -19       -2.6 FF    0         --   --          slice_clock_tree.rst
+split clock tree               slice  sign-off       -6.3      -6.3      -0.9 FF    0         0    7,345       slice_clock_tree.rst
+far pclk buffers               top    global route   -6.8      -24       -39.1 FF   0         --   --          top_pclk_tree.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

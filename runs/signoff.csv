@@ -22,15 +22,15 @@ wvac_slice,bench_cycles,3170
 wvac_slice,bench_drain_beats_per_cycle,1
 wvac_slice,bench_steady_end_ns,2404.3
 wvac_slice,bench_steady_start_ns,356.934
-wvac_slice,cell_area_um2,7311.07
+wvac_slice,cell_area_um2,7344.47
 wvac_slice,core_area_um2,17293.5
 wvac_slice,die_area_um2,17777.8
 wvac_slice,excepted_endpoints,0
 wvac_slice,exceptions,4
-wvac_slice,hold_slack_ns,0.001249
+wvac_slice,hold_slack_ns,-0.000916
 wvac_slice,period_ns,0.889
-wvac_slice,power_mw,87.0294
-wvac_slice,setup_slack_ns,0.003541
+wvac_slice,power_mw,87.2237
+wvac_slice,setup_slack_ns,-0.006308
 wvac_slice,synth_cells,44786
 wvac_slice,timed_endpoints,30918
-wvac_slice,wire_length_um,485501
+wvac_slice,wire_length_um,489403

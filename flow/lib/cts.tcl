@@ -37,6 +37,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# LEAF AND BRANCH SPLIT
+if {[info exists clock_branch_reach]} {
+  source flow/lib/clock_leaves.tcl
+  split_wide_leaves clk $sink_cluster_diameter $sink_cluster_size at
+  split_far_branches clk $clock_branch_reach
+}
+
 # PROPAGATED CLOCK
 # Port budgets follow the tree, so the SDC is read again once it is built.
 set ::clock_tree_built 1

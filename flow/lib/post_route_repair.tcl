@@ -159,131 +159,14 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 
 # LEAF SPLIT
-# A leaf of the ungated tree whose registers spread wider than the tree's sink cluster diameter is
-# split at the widest gaps between them into groups of at least four registers. The clones stand
-# beside the leaf's own buffer: placed at their groups, the late leaf's clones lengthened the wire of
-# the net above it, which feeds seven other leaves, and made every one of them later.
-proc sink_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc spread {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [sink_point $sink] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc split_at_gaps {sinks limit smallest} {
-  lassign [spread $sinks] width height
-  if {max($width, $height) <= $limit || [llength $sinks] < 2 * $smallest} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 0 : 1}]
-  set keyed [lsort -integer -index $index [lmap sink $sinks {list {*}[sink_point $sink] $sink}]]
-  set cut $smallest
-  set widest -1
-  for {set i $smallest} {$i <= [llength $keyed] - $smallest} {incr i} {
-    set gap [expr {[lindex $keyed $i $index] - [lindex $keyed [expr {$i - 1}] $index]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  set ordered [lmap item $keyed {lindex $item 2}]
-  return [concat [split_at_gaps [lrange $ordered 0 [expr {$cut - 1}]] $limit $smallest] \
-    [split_at_gaps [lrange $ordered $cut end] $limit $smallest]]
-}
-
-proc group_center {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign [sink_point $sink] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
-
-# Nets reached from the clock port through buffers alone
-proc buffer_tree {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets {*}[buffer_tree [$output getNet]]
-      }
-    }
-  }
-  return $nets
-}
-
+# Clones stand beside the leaf buffer here: placed at their groups, the late leaf's clones lengthened
+# the routed wire of the net above it, which feeds seven other leaves, and made every one of them later.
+source flow/lib/clock_leaves.tcl
 set leaf_limit [expr {$sink_cluster_diameter * $dbu}]
 set split_nets {}
-set leaves [expr {$repair_split_leaves ? [buffer_tree [[$design findBTerm clk] getNet]] : {}}]
-foreach leaf $leaves {
-  set sinks {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$sinks eq "" || [lsearch -exact [lmap sink $sinks {[[$sink getInst] getMaster] isSequential}] 0] >= 0} {
-    continue
-  }
-  lassign [spread $sinks] width height
-  if {max($width, $height) <= $leaf_limit} {
-    continue
-  }
-
-  set buffer [[$leaf getFirstOutput] getInst]
-  set groups [split_at_gaps $sinks [expr {$leaf_limit / 2}] 4]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set distances [lmap group $groups {
-    lassign [group_center $group] x y
-    expr {abs($x - $buffer_x) + abs($y - $buffer_y)}
-  }]
-  set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-  set input [[$buffer findITerm A] getNet]
-  lappend split_nets $input $leaf
-  set index 0
-  foreach group $groups {
-    if {$index != $kept} {
-      set clone [odb::dbInst_create $design [$buffer getMaster] "[$buffer getName]_split$index"]
-      [$clone findITerm A] connect $input
-      set clone_net [odb::dbNet_create $design "[$leaf getName]_split$index"]
-      $clone_net setSigType CLOCK
-      [$clone findITerm Y] connect $clone_net
-      lappend split_nets $clone_net
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $clone_net
-      }
-      $clone setLocation $buffer_x $buffer_y
-      $clone setPlacementStatus PLACED
-    }
-    incr index
-  }
-  utl::info FLW 124 [format "leaf %s: %d registers over %.1f by %.1f um split into groups of %s" [$buffer getName] \
-    [llength $sinks] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [join [lmap group $groups {llength $group}] /]]
+if {$repair_split_leaves} {
+  set split_nets [split_wide_leaves clk $sink_cluster_diameter $sink_cluster_size beside]
 }
-set split_nets [lsort -unique $split_nets]
-utl::info FLW 125 "[llength $split_nets] clock nets changed by the leaf split"
 
 # TIMING REPAIR
 # The SPEF still gives the split nets their old wires, so they are estimated from the placement

@@ -41,6 +41,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# FAR PCLK REGISTERS
+# The pclk tree's root stands halfway between the APB registers in the east region and three
+# registers in the west region, which hung on a 160 um wire and reached 149 ps of clock slew at TT.
+source flow/lib/clock_far_registers.tcl
+buffer_far_registers pclk $far_register_reach $far_register_buffer
+
 # SLICE CLOCK FEED
 # The feed is built by hand: a root buffer beside the clk port, a buffer for each pair in the spine
 # between its two slices' clock pins, and a leaf buffer beside each pin. The tree builder could not

@@ -8,6 +8,8 @@ set sink_cluster_diameter 50
 # 16 registers then missed the clock slew limit of 60 ps at TT by up to 160 ps, so long clock wires
 # are split.
 set clock_max_wire_length 100
+set far_register_reach 60
+set far_register_buffer BUFx8_ASAP7_75t_R
 
 # CLOCK GATE CLONES
 # Each clock gate is split by location into ICGx4 clones of at most 32 registers, as in the slice.

@@ -5,6 +5,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 50
 
+# The builder's upper levels stand in the register-dense north half, and its sink clusters left
+# registers of the south channel up to 92 um apart in one leaf, hung on a 100 um branch (leaf
+# arrivals to 430 ps and clock slew to 86 ps at SS on the placement estimate, against a mean of 367 ps).
+# Leaves wider than the cluster diameter are split, and leaves beyond this reach from their branch
+# driver get a driver clone halfway (worst leaf 402 ps, slew 52 ps).
+set clock_branch_reach 60
+
 # Clock gates are split into clones of ICGx4 that each drive at most 32 registers. Of the sizes
 # tried on the placed slice (16 on ICGx2, 24 and 32 on ICGx4), this one gave the narrowest spread
 # of register arrivals at SS: 94% within 320 to 360 ps.

@@ -15,13 +15,12 @@ Run records are in [runs/](runs/).
 ## Targets and results
 
 Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR, clock and sign-off
-figures come from its post-route repair with the clock steps, in the flow of this commit, on the routed
-database of its rebuild with the flow of commit `490e6d1` (runs/slice_post_route_repair.rst). The top's
-figures come from its fourth pass (runs/top_fourth_pass.rst), whose flow is this commit's for the top, and
-which was built on the views of that rebuild's final layout before any post-route repair change (slice setup
--54.1 ps); the flat timing figures come from the same pair. The layout target rows come from the earlier final
-layouts of the flows of commits `f2226f2` (slice) and `10300e3` (top). The design is not signed off: only a
-`signoff run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signoff/pending.
+figures come from its rebuild from placement with the split clock tree, in the flow of this commit
+(runs/slice_clock_tree.rst). The top's figures come from its fourth pass (runs/top_fourth_pass.rst), which was
+built on the views of an earlier slice layout (slice setup -54.1 ps) and before the top's far pclk buffers;
+the flat timing figures come from the same pair. The layout target rows come from the earlier final layouts
+of the flows of commits `f2226f2` (slice) and `10300e3` (top). The design is not signed off: only a `signoff
+run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,13 +34,13 @@ layouts of the flows of commits `f2226f2` (slice) and `10300e3` (top). The desig
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | +3.5 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | +1.2 ps (met) | runs/slice_post_route_repair.rst, slice sign-off |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.6 / +77.1 ps (flow, extracted, final layout) | flow's final report |
+| slice setup at SS, 889 ps, extracted | no miss | -6.3 ps, 1 endpoint (`vec_word[811]` into its input register) | runs/slice_clock_tree.rst, slice sign-off |
+| slice hold at FF, extracted | no miss | -0.9 ps, 3 endpoints (`in_word` input registers) | runs/slice_clock_tree.rst, slice sign-off |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.4 / +93.6 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | 0.67% (met; estimate, 2 mW a macro) | slice sign-off |
 | top static IR drop | 2% (the top's share of 3%) | VDD 1.23%, VSS 1.02% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (`check_ir_shares.py`, passes) (estimate) | top sign-off, runs/top_fourth_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 62.7 ps at SS on 5 of 1,346 (late leaf behind the repair's clock repeater); clock slew 62.3 ps at TT on 6 of 7,191 pins | slice sign-off |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 42.4 ps at SS (met); clock slew 58.9 ps at TT (met) | slice sign-off, runs/slice_clock_tree.rst |
 | top setup at SS, 889 ps, extracted | no miss | -87.6 ps, 481 endpoints (flush_ready to the flush data enables, fragment capture) | top sign-off, runs/top_fourth_pass.rst |
 | top hold, extracted | no miss | -25.4 ps at FF, 828 endpoints, all fragment inputs | top sign-off, runs/top_fourth_pass.rst |
 | top global-route overflow | none | 0 | runs/top_fourth_pass.rst |
@@ -73,14 +72,15 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's full run on its repaired final layout ends in SIGNOFF FAIL with 27
-  checks passing and only clocks failing: slack passes at every corner (setup +3.5 ps, hold +1.2 ps), after
-  the post-route repair gained a useful-skew step on gated leaves, a clock slew repeater on long branches and
-  a delay cell for hold that the resizer leaves. The repeater on the late leaf's branch moved five of its
-  port registers 62.7 ps past the mean (44.45 ps allowed), and that leaf's split clone still reaches 62.3 ps
-  of slew at TT; both are in signoff/pending, and the run was not repeated with them listed. The branch must
-  be buffered when the tree is built (runs/slice_post_route_repair.rst). Each repair round's route stopped
-  once on pin access and ran twice, so the two rounds' routes took 1 hour 52 minutes.
+- Neither level is signed off. The slice's clock tree stage now splits leaves wider than the cluster
+  diameter and gives far leaves a clone of their branch driver, so the south channel's registers no longer
+  hang on a 100 um branch (runs/slice_clock_tree.rst). The rebuilt slice's full run ends in SIGNOFF FAIL with
+  26 checks passing: its clocks now meet both limits (port skew 42.4 ps, clock slew 58.9 ps at TT), and slack
+  misses by -6.3 ps at SS on one input register and -0.9 ps at FF on three, both in signoff/pending; clocks
+  also failed only because the two old pending rows no longer matched a miss, and the run was not repeated with
+  them taken out. The margins are thin, and the post-route repair reported clock pins up to 84 ps at SS behind
+  a useful-skew delay buffer and on a joined south leaf. Only the second repair round's route stopped on pin
+  access this time, so the rebuild from placement took about 3 hours 15 minutes to its views.
 - The top's full run on its fourth pass (runs/top_fourth_pass.rst) ends in SIGNOFF FAIL: setup -87.6 ps (481
   endpoints), hold -25.4 ps at FF (828 fragment inputs), one slew pin and 13 pclk clock pins at 149.4 ps fail,
   and three pending rows (output setup, port skew, IR) no longer matched a miss and were taken out after the
@@ -91,7 +91,10 @@ Open:
   A second post-route repair of the fourth pass, with the slice's scaled estimate and clock steps, gave
   setup -90.1 ps and hold -44.5 ps at FF (a pclk repeater delayed a scan hop's register), so those settings
   were left on the slice. The top's worst setup is the fan-out of `flush_ready` to the 512 `flush_data`
-  enables, which no estimate of the repair sees.
+  enables, which no estimate of the repair sees. The top's clock-tree stage now gives far pclk registers a
+  leaf buffer of their own (worst pclk pin slew 191 to 29 ps at SS on the placement estimate,
+  runs/top_pclk_tree.rst); that tree has been taken through global and detailed route in a trial build, not
+  through sign-off, and the top's figures above do not include it.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
   share the window input by input, but 260 inputs are still short by up to 9 ps. Trials of a clock trunk at
@@ -106,8 +109,10 @@ Open:
   ps against the 60 ps kept. The stage now has a repair round (merge -72.2 ps, bank loop -30.7 ps on
   placement estimates) and a global route that ends with no overflow after rerouting the unchanged nets
   through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
-  in its second, and its equivalence run is incomplete. No ECO layout,
-  ECO sign-off or hand-off view exists. The tie run stands as a second bench, since the design's bench holds the most runs
+  in its second, and its equivalence run is incomplete. No ECO layout or
+  ECO sign-off exists. `make handoff` collects the frozen design's views with a manifest and its check
+  (runs/handoff_views.rst); it has been tried only on files from two different builds, and the ECO build
+  cannot be handed off until its stages write their views. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
 - `make signoff` now runs three jobs and records both sign-off runs, but it has not been run in one piece:
   the figures here come from its stages run one at a time. On this machine the slice alone took 2 hours
@@ -138,6 +143,7 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
     make eco-source          # the compare-rule ECO's patched copy under build/eco/src
     make eco-slice-place     # the ECO's cones copied into the routed slice and placed (make eco-slice routes on)
     make signoff             # both levels to GDS, signoff on each, and the project's own checks
+    make handoff             # both levels' GDS, LEF, Liberty, netlists, SPEF, SDC and the ECO's start database
     make scan-shift flat-timing targets xcheck latency   # the project's own checks
     python3 model/test_model.py
 
