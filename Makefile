@@ -158,6 +158,9 @@ SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets 
 # Three jobs let the top's floorplan and placement run beside the slice's back end, and the slice's
 # sign-off beside the top's back end. Each job pins its own thread count.
 SIGNOFF_JOBS ?= 3
+# The slice's run goes beside the top's back end at 8 threads; the top's runs when nothing else does.
+SIGNOFF_CORES_wvac_slice ?= 6
+SIGNOFF_CORES_wvac ?= 12
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.status
 	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-steps
@@ -170,9 +173,9 @@ signoff-steps: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # The top's run reads the slice's, so it waits for it but runs whatever its verdict.
 $(SIGNOFF_OUT)/signoff-wvac_slice.step: wvac_slice-final
-	signoff run -j $(SIGNOFF_CORES) signoff/wvac_slice.toml --record --out $(SIGNOFF_OUT)/wvac_slice; echo $$? > $(SIGNOFF_OUT)/signoff-wvac_slice.status
+	signoff run -j $(SIGNOFF_CORES_wvac_slice) signoff/wvac_slice.toml --record --out $(SIGNOFF_OUT)/wvac_slice; echo $$? > $(SIGNOFF_OUT)/signoff-wvac_slice.status
 $(SIGNOFF_OUT)/signoff-wvac.step: wvac-final wvac-gds | $(SIGNOFF_OUT)/signoff-wvac_slice.step
-	signoff run -j $(SIGNOFF_CORES) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac; echo $$? > $(SIGNOFF_OUT)/signoff-wvac.status
+	signoff run -j $(SIGNOFF_CORES_wvac) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac; echo $$? > $(SIGNOFF_OUT)/signoff-wvac.status
 
 # Own checks read the final netlists, databases and sign-off runs.
 $(SIGNOFF_OUT)/scan-shift.step: wvac_slice-final wvac-final

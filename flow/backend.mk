@@ -27,6 +27,18 @@ $(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/3_place.odb $(wvac_slice_COMMON) flow/lib/
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/stamps/cts
 	$(call backend_openroad,4_cts,flow/lib/cts.tcl)
 
+# VIEWS OF THE CLOCK TREE STAGE
+# Slow and fast timing models of the slice with its clock tree built, on placement parasitics, each in a session of
+# its own. The top's clock tree, global route and detailed route are built on them, beside the slice's routing, so
+# that a whole build fits its schedule; the top's post-route repair and every stage after it read the routed views.
+$(SLICE_DIR)/stamps/cts_views: $(SLICE_DIR)/4_cts.odb $(wvac_slice_COMMON) flow/lib/final_views.tcl FORCE
+	$(backend_stamp)
+SLICE_CTS_VIEWS := $(addprefix $(SLICE_DIR)/views_cts/wvac_slice,_SS.lib _FF.lib)
+$(SLICE_CTS_VIEWS) &: $(SLICE_DIR)/stamps/cts_views
+	@mkdir -p $(SLICE_DIR)/views_cts
+	$(call backend_openroad,views_cts_SS,flow/lib/final_views.tcl,CORNER=SS VIEW_STAGE=cts)
+	$(call backend_openroad,views_cts_FF,flow/lib/final_views.tcl,CORNER=FF VIEW_STAGE=cts)
+
 # ROUTING
 # Global route and repair on its parasitics, judged before the detailed route is started.
 $(SLICE_DIR)/stamps/global_route: $(SLICE_DIR)/4_cts.odb $(wvac_slice_COMMON) flow/lib/global_route_repair.tcl \
@@ -114,8 +126,9 @@ runs/wvac_slice_route.png: $(SLICE_DIR)/6_final.odb flow/lib/image.py flow/lib/i
 	$(call backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
 	$(SLICE_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(SLICE_DIR)/logs/image_route.log 2>&1
 
-.PHONY: wvac_slice-cts wvac_slice-global_route wvac_slice-route wvac_slice-repair wvac_slice-final wvac_slice-final-views
+.PHONY: wvac_slice-cts wvac_slice-cts-views wvac_slice-global_route wvac_slice-route wvac_slice-repair wvac_slice-final wvac_slice-final-views
 wvac_slice-cts: $(SLICE_DIR)/4_cts.odb
+wvac_slice-cts-views: $(SLICE_CTS_VIEWS)
 wvac_slice-global_route: $(SLICE_DIR)/5_1_global_route.odb
 wvac_slice-route: $(SLICE_DIR)/5_route.odb
 wvac_slice-repair: $(SLICE_DIR)/5_3_repair.odb

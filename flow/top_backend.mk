@@ -7,6 +7,10 @@ TOP_DIR := $(BUILD)/wvac
 SLICE_GDS := $(BUILD)/wvac_slice/6_final.gds
 TOP_SLICE_LIBS := $(SLICE_VIEWS)/wvac_slice_SS.lib $(SLICE_VIEWS)/wvac_slice_FF.lib
 TOP_SLICE_VIEWS := $(TOP_SLICE_LIBS) $(TOP_DIR)/slice_abstract.ok
+# The clock tree, global route and detailed route time the slice by its clock tree stage's models
+# (flow/backend.mk), so that they run beside the slice's routing; the repair and later stages by the routed views.
+TOP_EARLY_VIEWS := $(SLICE_CTS_VIEWS)
+TOP_EARLY_ENV := MACRO_LIBS_SS="$(word 1,$(SLICE_CTS_VIEWS)) $(BANK_LIB)" MACRO_LIBS_FF="$(word 2,$(SLICE_CTS_VIEWS)) $(BANK_LIB)"
 
 TOP_BACKEND_ENV := $(wvac_ENV) THREADS=$(TOP_BACKEND_THREADS) \
   MACRO_LIBS_SS="$(SLICE_VIEWS)/wvac_slice_SS.lib $(BANK_LIB)" MACRO_LIBS_FF="$(SLICE_VIEWS)/wvac_slice_FF.lib $(BANK_LIB)" \
@@ -37,27 +41,27 @@ $(TOP_DIR)/slice_abstract.ok: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_VIEWS
 	touch $@
 
 # CLOCK TREE
-$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
     flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/clock_leaves.tcl \
     flow/lib/clock_far_registers.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
-	$(call top_backend_openroad,4_cts,flow/wvac/clock_tree.tcl)
+	$(call top_backend_openroad,4_cts,flow/wvac/clock_tree.tcl,$(TOP_EARLY_ENV))
 
 # ROUTING
 # Global route and repair on its parasitics, judged before the detailed route is started.
-$(TOP_DIR)/stamps/route_global: $(TOP_DIR)/4_cts.odb $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/global_route_repair.tcl \
+$(TOP_DIR)/stamps/route_global: $(TOP_DIR)/4_cts.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/lib/global_route_repair.tcl \
     flow/lib/corners.tcl flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/route.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/stamps/route_global
-	$(call top_backend_openroad,5_1_global_route,flow/lib/global_route_repair.tcl)
+	$(call top_backend_openroad,5_1_global_route,flow/lib/global_route_repair.tcl,$(TOP_EARLY_ENV))
 
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib/route.tcl flow/wvac/route.tcl \
     flow/wvac/detailed_route.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
-	$(call top_backend_openroad,5_route,flow/wvac/detailed_route.tcl)
+	$(call top_backend_openroad,5_route,flow/wvac/detailed_route.tcl,$(TOP_EARLY_ENV))
 
 # POST-ROUTE REPAIR
 # One round of repair on the routed top's extracted parasitics and an incremental detailed route, in
