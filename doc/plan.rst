@@ -598,16 +598,21 @@ repeats exactly:
 Stages                                          Threads  Runs beside
 ==============================================  =======  =====================================================
 slice synthesis to placement, placed views      8        the top's synthesis
-slice clock tree to final views                 6        the top's floorplan and placement (8 threads)
-top clock tree to GDS                           8        the slice's sign-off (4 cores)
-top sign-off, then flat timing and the checks   4        scan shift, X check, latency
+slice clock tree and its timing models          6        the top's floorplan and placement (8 threads)
+slice routing, repair, final stage and views    6        the top's clock tree and routing (8 threads)
+slice sign-off                                  6        the top's post-route repair (8 threads)
+top sign-off, then flat timing and the checks   12       nothing
 ==============================================  =======  =====================================================
 
-The top is floorplanned and placed on the placed slice's abstract and slow model. The slice's outline, pins and
-blockages (M1 to M6 over the whole block) are frozen, and the top's back end starts only when the routed slice's
-abstract is the same, so no stage runs twice. The detailed router peaks near 12 GB, so the two back ends fit in
-memory side by side. Each session's wall time and peak memory are in its ``.time`` file under the build's logs,
-and ``scripts/stage_times.py`` collects them.
+The top is floorplanned and placed on the placed slice's abstract and slow model. Its clock tree, global route
+and detailed route take the slice's slow and fast timing models from the slice's clock tree stage, on
+placement parasitics, because the top's tree is balanced to the slice's insertion delay, which a placed slice
+does not have. The top's post-route repair and every stage after it read the routed slice's models, so the
+repair mends what the routed slice changed. The slice's outline, pins and blockages (M1 to M6 over the whole
+block) are frozen, and the top's repair starts only when the routed slice's abstract is the same, so no stage
+runs twice. The detailed router peaks near 12 GB, so the two back ends fit in memory side by side. Each
+session's wall time and peak memory are in its ``.time`` file under the build's logs, and
+``scripts/stage_times.py`` collects them.
 
 Repair on routed data
 ---------------------

@@ -55,7 +55,10 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 # POST-ROUTE REPAIR
 # Repair on the routed slice's extracted parasitics, then an incremental detailed route. The
 # extraction has a session of its own, because it rewrites the wires of the database it reads. A
-# route session that ends with code 3 has listed nets to reroute and is run again, twice at most.
+# route session that ends with code 3 has listed nets to reroute and is run again. Each attempt has
+# found new pins, one to three at a time, of unchanged cells with no new or moved neighbour, so
+# the top's first full build needed more than three attempts.
+REPAIR_ROUTE_ATTEMPTS := 1 2 3 4 5 6
 # The incremental route gives the new and moved cells real wires and costs some of the repair's
 # slack, so a second round repairs the first round's routed database on its own extraction.
 REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
@@ -72,15 +75,16 @@ $(SLICE_DIR)/5_2_repair.odb $(SLICE_DIR)/5_3_repair.odb:
 	$(call backend_openroad,$(basename $(@F))_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=$(REPAIR_ROUND))
 	$(call backend_openroad,$(basename $(@F))_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=$(REPAIR_ROUND))
 	@rm -f $(SLICE_DIR)/reports/repair$(filter-out 1,$(REPAIR_ROUND))_reroute.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in $(REPAIR_ROUTE_ATTEMPTS); do \
 	  echo "post-route repair round $(REPAIR_ROUND) route, attempt $$attempt"; \
 	  status=0; $(SLICE_BACKEND_ENV) REPAIR_STEP=route REPAIR_ROUND=$(REPAIR_ROUND) $(TIME) -o $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.time \
 	    $(BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
 	  [ $$status -eq 3 ] || { tail -20 $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log; exit 1; }; \
-	done; echo "the post-route repair's route still stopped on pin access after three attempts"; exit 1
+	done; echo "the post-route repair's route still stopped on pin access after $(words $(REPAIR_ROUTE_ATTEMPTS)) attempts"; exit 1
 
 # FILL, FINAL DATABASE AND GDS
+# The final database then gets its threshold trim, which changes no wire.
 # SLICE_FINAL_SOURCE = repair takes the second post-route repair round's database to the final stage. The finish
 # script reads 5_route.odb in its block folder, so it then runs in a folder of its own, where that name links to
 # the repaired database, and its results are moved up.
@@ -90,7 +94,8 @@ SLICE_FINAL_DB_repair := $(SLICE_DIR)/5_3_repair.odb
 SLICE_FINAL_DIR := $(SLICE_DIR)/final_from_$(SLICE_FINAL_SOURCE)
 $(if $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)),,$(error SLICE_FINAL_SOURCE must be route or repair, not $(SLICE_FINAL_SOURCE)))
 
-$(SLICE_DIR)/stamps/final: $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)) $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl FORCE
+$(SLICE_DIR)/stamps/final: $(SLICE_FINAL_DB_$(SLICE_FINAL_SOURCE)) $(wvac_slice_COMMON) flow/lib/finish.tcl flow/lib/corners.tcl \
+    flow/lib/final_trim.tcl flow/wvac_slice/repair.tcl FORCE
 	$(backend_stamp)
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/stamps/final
 ifeq ($(SLICE_FINAL_SOURCE),route)
@@ -102,6 +107,7 @@ else
 	$(call backend_openroad,6_final,flow/lib/finish.tcl,BLOCK_DIR=$(SLICE_FINAL_DIR))
 	mv $(SLICE_FINAL_DIR)/6_final.odb $(SLICE_FINAL_DIR)/6_final.def $(SLICE_FINAL_DIR)/6_final.v $(SLICE_FINAL_DIR)/6_final.spef $(SLICE_DIR)/
 endif
+	$(call backend_openroad,6_final_trim,flow/lib/final_trim.tcl)
 
 $(SLICE_DIR)/stamps/gds: $(SLICE_DIR)/6_final.def flow/lib/gds.py FORCE
 	$(backend_stamp)

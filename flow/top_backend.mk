@@ -74,13 +74,13 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
 	$(call top_backend_openroad,5_2_repair_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=1)
 	$(call top_backend_openroad,5_2_repair_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=1)
 	@rm -f $(TOP_DIR)/reports/repair_reroute.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in $(REPAIR_ROUTE_ATTEMPTS); do \
 	  echo "post-route repair route, attempt $$attempt"; \
 	  status=0; $(TOP_BACKEND_ENV) REPAIR_STEP=route REPAIR_ROUND=1 $(TIME) -o $(TOP_DIR)/logs/5_2_repair_route$$attempt.time \
 	    $(TOP_BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(TOP_DIR)/logs/5_2_repair_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
 	  [ $$status -eq 3 ] || { tail -20 $(TOP_DIR)/logs/5_2_repair_route$$attempt.log; exit 1; }; \
-	done; echo "the post-route repair's route still stopped on pin access after three attempts"; exit 1
+	done; echo "the post-route repair's route still stopped on pin access after $(words $(REPAIR_ROUTE_ATTEMPTS)) attempts"; exit 1
 
 # FILL, FINAL DATABASE AND GDS
 # TOP_FINAL_SOURCE = repair takes the repaired database to the final stage, in a folder of its own

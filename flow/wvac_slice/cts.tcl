@@ -9,8 +9,11 @@ set sink_cluster_diameter 50
 # registers of the south channel up to 92 um apart in one leaf, hung on a 100 um branch (leaf
 # arrivals to 430 ps and clock slew to 86 ps at SS on the placement estimate, against a mean of 367 ps).
 # Leaves wider than the cluster diameter are split, and leaves beyond this reach from their branch
-# driver get a driver clone halfway (worst leaf 402 ps, slew 52 ps).
-set clock_branch_reach 60
+# driver get a driver clone halfway (worst leaf 402 ps, slew 52 ps). At a reach of 60 um, the input
+# registers at both ends of the spine edge still hung on branches of 12 leaves over 45 to 60 um and
+# stood up to 33 ps after the mean at SS, so their hold at FF needed four buffers; at 40 um they
+# stand at most 24 ps after it.
+set clock_branch_reach 40
 
 # Clock gates are split into clones of ICGx4 that each drive at most 32 registers. Of the sizes
 # tried on the placed slice (16 on ICGx2, 24 and 32 on ICGx4), this one gave the narrowest spread

@@ -35,3 +35,9 @@ set repair_skew_free_ports {scan_* rst_n}
 # An HB1 adds about 12 ps at FF and 23 ps at SS.
 set repair_hold_cell HB1xp67_ASAP7_75t_R
 set repair_hold_cell_setup 30
+
+# THRESHOLD TRIM
+# Sign-off's own extraction read the final slice 0.9 ps worse in setup and 0.6 ps better in hold than
+# the flow's, so the trim keeps 3 ps of setup and 2 ps of hold in hand.
+set trim_setup_margin 3
+set trim_hold_margin 2
