@@ -491,10 +491,12 @@ In the slice, the tree builder stands its upper levels in the register-dense nor
 registers of the south channel, beside the bank macros, into leaves up to 92 um wide, hung on branches up to
 100 um long. The slice's clock tree stage therefore splits every leaf wider than the 50 um cluster diameter at
 the widest gaps between its registers. A group joins a nearby leaf with room, or gets a clone of the leaf buffer
-placed at it. A leaf buffer more than 60 um from its branch driver then gets a clone of that driver of its own,
-fed from the same net and placed halfway, so the number of stages stays as the builder made it. On the placed
-slice this took the latest register from 430 to 402 ps at SS (mean 367 ps) and the worst clock pin slew from 86
-to 52 ps, and the port registers of the drain stream from 418 to 365 ps.
+placed at it. A leaf buffer more than 40 um from its branch driver then gets a clone of that driver of its own,
+fed from the same net and placed halfway, so the number of stages stays as the builder made it. At 60 um this
+took the latest register from 430 to 402 ps at SS (mean 367 ps) and the worst clock pin slew from 86 to 52 ps on
+the placed slice, but the vector input registers at both ends of the spine edge still hung on branches of 12
+leaves over 45 to 60 um, up to 33 ps after the mean at SS, and their hold at FF took four buffers. At 40 um they
+stand at most 24 ps after the mean (runs/make_signoff.rst).
 
 The top's pclk tree has 54 clock pins in two groups 400 um apart, the APB registers in the east region and the
 APB reset and accept synchronizers in the west region. The builder drives both groups straight from its first
@@ -642,6 +644,15 @@ After its hold repair, a round on the slice gives an HB1 (about 12 ps at FF and 
 that the repair left below zero (RSZ-0064), where its setup at SS has 30 ps to spare. The top's rounds take
 none of these steps: a repeater on its long pclk wire clocked a register 86 ps later at FF and cost its scan
 hop 79 ps of hold (runs/top_fourth_pass.rst), and its clock tree is to be built anew.
+
+A repair's incremental route can stop on a pin without an access point (DRT-1231) of an unchanged cell.
+The net at that pin then loses its wires and the route runs again, three times at most. Each attempt can
+find new pins, so after the third every signal net is routed again on the guides that the database keeps.
+
+The slice's final database then gets a threshold trim. A cell's three flavours share footprint and pins, so
+a swap changes no wire: a setup miss at SS takes its path's cells to a faster flavour and a hold miss at FF to a
+slower one, and a swap stays only where its endpoint gains and the other check through the cell keeps its
+margin (3 ps of setup, 2 ps of hold).
 
 The top's input station is fenced into the west region. The resizer legalizes its own new cells, which join
 no group, so the top's flow lifts the region while the resizer runs and sets it again afterwards, with every

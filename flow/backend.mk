@@ -55,13 +55,13 @@ $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/stamps/route
 # POST-ROUTE REPAIR
 # Repair on the routed slice's extracted parasitics, then an incremental detailed route. The
 # extraction has a session of its own, because it rewrites the wires of the database it reads. A
-# route session that ends with code 3 has listed nets to reroute and is run again. Each attempt has
-# found new pins, one to three at a time, of unchanged cells with no new or moved neighbour, so
-# the top's first full build needed more than three attempts.
-REPAIR_ROUTE_ATTEMPTS := 1 2 3 4 5 6
+# route session that ends with code 3 has listed nets to reroute and is run again. Each attempt can
+# find new pins of unchanged cells with no new or moved neighbour, so after three every signal net is
+# routed again on the guides that the database keeps (flow/lib/full_route.tcl).
+REPAIR_ROUTE_ATTEMPTS := 1 2 3
 # The incremental route gives the new and moved cells real wires and costs some of the repair's
 # slack, so a second round repairs the first round's routed database on its own extraction.
-REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
+REPAIR_INPUTS := $(wvac_slice_COMMON) flow/lib/post_route_repair.tcl flow/lib/full_route.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac_slice/cts.tcl flow/wvac_slice/route.tcl \
   flow/wvac_slice/repair.tcl
 $(SLICE_DIR)/stamps/repair: $(SLICE_DIR)/5_route.odb $(REPAIR_INPUTS) FORCE
 	$(backend_stamp)
@@ -81,7 +81,10 @@ $(SLICE_DIR)/5_2_repair.odb $(SLICE_DIR)/5_3_repair.odb:
 	    $(BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
 	  [ $$status -eq 3 ] || { tail -20 $(SLICE_DIR)/logs/$(basename $(@F))_route$$attempt.log; exit 1; }; \
-	done; echo "the post-route repair's route still stopped on pin access after $(words $(REPAIR_ROUTE_ATTEMPTS)) attempts"; exit 1
+	done; echo "the post-route repair's route stopped on pin access $(words $(REPAIR_ROUTE_ATTEMPTS)) times; routing every net again"; \
+	$(SLICE_BACKEND_ENV) REPAIR_ROUND=$(REPAIR_ROUND) $(TIME) -o $(SLICE_DIR)/logs/$(basename $(@F))_route_full.time \
+	  $(BACKEND_OPENROAD) flow/lib/full_route.tcl > $(SLICE_DIR)/logs/$(basename $(@F))_route_full.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/$(basename $(@F))_route_full.log; exit 1; }
 
 # FILL, FINAL DATABASE AND GDS
 # The final database then gets its threshold trim, which changes no wire.

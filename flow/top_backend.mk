@@ -65,9 +65,12 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 
 # POST-ROUTE REPAIR
 # One round of repair on the routed top's extracted parasitics and an incremental detailed route, in
-# the slice's script. A route session that ends with code 3 has listed nets to reroute.
+# the slice's script. A route session that ends with code 3 has listed nets to reroute. Each such
+# session of the top's first whole build found new pins, one or two at a time, of unchanged cells with
+# no new or moved neighbour, and a fourth stopped so in its first pass, so after three every signal net
+# is routed again, as on the slice.
 TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
-  flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl
+  flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl flow/lib/full_route.tcl
 $(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
@@ -80,7 +83,10 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
 	    $(TOP_BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(TOP_DIR)/logs/5_2_repair_route$$attempt.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && exit 0; \
 	  [ $$status -eq 3 ] || { tail -20 $(TOP_DIR)/logs/5_2_repair_route$$attempt.log; exit 1; }; \
-	done; echo "the post-route repair's route still stopped on pin access after $(words $(REPAIR_ROUTE_ATTEMPTS)) attempts"; exit 1
+	done; echo "the post-route repair's route stopped on pin access $(words $(REPAIR_ROUTE_ATTEMPTS)) times; routing every net again"; \
+	$(TOP_BACKEND_ENV) REPAIR_ROUND=1 $(TIME) -o $(TOP_DIR)/logs/5_2_repair_route_full.time \
+	  $(TOP_BACKEND_OPENROAD) flow/lib/full_route.tcl > $(TOP_DIR)/logs/5_2_repair_route_full.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_2_repair_route_full.log; exit 1; }
 
 # FILL, FINAL DATABASE AND GDS
 # TOP_FINAL_SOURCE = repair takes the repaired database to the final stage, in a folder of its own

@@ -68,3 +68,6 @@ With these, the top takes about 2 hours 40 minutes from its clock tree to its GD
 off, after the slice's 2 hours 42 minutes to its views: about 6 hours 20 minutes for a whole ``make signoff``,
 still over the 5 hours aimed at. The top's global-route stage and both levels' detailed routes are the
 largest items.
+
+The first whole runs of ``make signoff``, with the top's early stages on the slice's clock tree models, are in
+runs/make_signoff.rst.

@@ -71,6 +71,12 @@ split clock tree               slice  clock tree     -38.3     -1,136    +6.0 FF
 split clock tree               slice  global route   -4.6      -19       -2.6 FF    0         --   --          slice_clock_tree.rst
 split clock tree               slice  sign-off       -6.3      -6.3      -0.9 FF    0         0    7,345       slice_clock_tree.rst
 far pclk buffers               top    global route   -6.8      -24       -39.1 FF   0         --   --          top_pclk_tree.rst
+make signoff 39512a4           slice  sign-off       -6.3      -6.3      -0.9 FF    0         0    7,344       make_signoff.rst
+make signoff 39512a4           top    global route   -28.7     -88       -36.6 FF   0         --   --          make_signoff.rst
+make signoff 39512a4           top    repair route   --        --        --         --        --   --          make_signoff.rst
+branch reach 40 um             slice  global route   -7.4      -67       +8.2 FF    0         --   --          make_signoff.rst
+threshold trim                 slice  sign-off slack +2.4      0         -0.9 FF    --        --   --          make_signoff.rst
+full route after repair        top    repair route   --        --        --         --        0    --          make_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

@@ -1,0 +1,139 @@
+Whole builds with make signoff
+==============================
+
+``make signoff`` was run from a fresh clone with an empty build folder, twice: at commit ``39512a4`` and at
+commit ``bf43226``. Both ran on a machine of 15 cores and 47 GB, with three make jobs, the slice's back end at
+6 threads and the top's at 8.
+
+Schedule
+--------
+
+The top's clock tree is balanced to the slice's insertion delay, which the placed slice's model does not have,
+so until now the top's back end waited for the routed slice's views. The slice's clock tree stage now writes
+slow and fast timing models of its own database on placement parasitics (``views_cts``, each corner in a
+session of its own), and the top's clock tree, global route and detailed route read them. The top's post-route
+repair and every later stage read the routed slice's models, and the abstract check still guards the outline
+and pins. The slice's sign-off runs at ``-j 6`` beside the top's repair, and the top's at ``-j 12`` alone.
+
+The slice's clock tree model gave an insertion delay of 299.0 ps at SS and 164.9 ps at FF (FLW-0103), against
+which the top's tree was built.
+
+First build (``39512a4``)
+-------------------------
+
+Wall time and peak memory of each session, from ``scripts/stage_times.py``:
+
+======================================  ======  ==========  =========
+session                                 level   wall (min)  peak (GB)
+======================================  ======  ==========  =========
+synthesis to placement, placed views    slice   3.9         0.8
+clock tree                              slice   4.4         1.5
+clock tree models, SS and FF            slice   0.6         0.7
+global route and repair                 slice   15.2        2.3
+detailed route                          slice   28.8        9.0
+post-route repair, round 1              slice   15.1        9.0
+post-route repair, round 2              slice   16.6        8.9
+final stage, GDS, three views           slice   4.2         2.7
+sign-off (``-j 6``)                     slice   20          --
+synthesis to placement                  top     4.2         1.0
+clock tree                              top     7.8         1.7
+global route and repair                 top     30.3        3.0
+detailed route                          top     22.9        10.3
+post-route repair, repair               top     3.8         3.2
+post-route repair, route (3 attempts)   top     16.4        8.7
+======================================  ======  ==========  =========
+
+This machine ran each stage in about half of the time recorded in runs/build_schedule.rst (the slice's detailed
+route 28.8 against 57.9 minutes). The slice reached its views 1 hour 28 minutes after the start, and the top's
+clock tree, global route and detailed route had ended by then.
+
+The slice's layout repeated the earlier rebuild exactly: every report from the clock tree to the final stage
+gave the same figures (final -5.4 ps setup at SS, -1.5 ps hold at FF in the flow), and its full sign-off gave
+the same result, now SIGNOFF OPEN because both misses are listed::
+
+    SIGNOFF OPEN wvac_slice
+    fail setup/func/SS: -0.006308 ns (at least 0), vec_word[811] to in_word[811]$_DFF_P_/D; 1 of 15327 endpoints miss
+    fail hold/func/FF: -0.000916 ns (at least 0), vec_word[176] to in_word[176]$_DFF_P_/D; 3 of 15327 endpoints miss
+    fail hold/shift/FF: -0.000916 ns (at least 0), vec_word[176] to in_word[176]$_DFF_P_/D; 3 of 15327 endpoints miss
+
+Port skew was 42.4 ps against 44.45 ps and clock slew 58.9 ps at TT against 60.
+
+The top's post-route repair brought its estimate to +3.3 ps of setup at SS and left hold only on the fragment
+inputs (-28.8 ps at FF); the pclk scan hop's hold went from -74.6 to +7.1 ps at FF. Its incremental route then
+stopped three times on pin access::
+
+    [ERROR DRT-1231] Pin east_vector\[914\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_flush_engine.u_fifo.east_words\[101\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin east_vector\[1150\]$_DFF_P_/SE does not have access point
+    the post-route repair's route still stopped on pin access after three attempts
+
+Each attempt found one or two new pins. None of the four cells had a new, resized or moved cell within 1 um
+in its row between the routed and the repaired database, so the cause is not the repair's placement next to
+them, and it was not found. The top's final stage, GDS and sign-off, and the scan shift, flat timing and target
+checks that read them, did not run, so ``make signoff`` failed after 1 hour 48 minutes.
+
+A fourth attempt, run by hand on the same database at 6 threads, got through pin access and stopped in its
+first pass (617 violations left at that point) on two more pins::
+
+    [ERROR DRT-1231] Pin east_return_data\[119\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_flush_engine.u_fifo.east_words\[1898\]$_DFF_P_/D does not have access point
+
+so more attempts are no cure. The repaired database keeps a guide for every routable net (48,092 nets with
+guides, 49 without, as in the global route's database), so a full route needs no new global route. After
+three attempts, ``flow/lib/full_route.tcl`` now takes every signal net's wires off and routes the whole block
+on those guides. The same commands, run by hand from a copy of the repair script's route step on the first
+build's repaired top at 4 threads, took 46 minutes (8.5 GB) and ended with no marker after seven passes
+(20,712, 2,942, 2,129, 43, 2, 2, 0 violations). Its timing was not read, and the script itself has not yet run
+in a build.
+
+Input registers of the slice
+----------------------------
+
+The slice's last misses are vector input registers (``in_word``). On the final layout the hold path of
+``in_word[176]`` at FF runs through the input buffer and three BUFx2 hold buffers (70 ps), because its
+capture clock arrives 58 ps after the reference register's: the reference is derated early and the capture
+late, and the capture leaf ``clknet_leaf_6_clk_regs`` takes 64 ps at FF where other leaves take about 30. That
+leaf and the eleven others of its branch hang on one BUFx12 (``clkbuf_3_3_0_clk_regs``) placed 45 to 58 um
+away, so the leaf buffers see about 78 ps of input slew. The other end of the spine edge is the same
+(``clkbuf_3_7_0_clk_regs``, leaves 31 to 60 um away). Clock arrivals against the mean on the tree's
+placement estimate, in ps:
+
+=====================  ==================  ==================
+registers              SS, min / mean /    FF, min / mean /
+                       max                 max
+=====================  ==================  ==================
+``in_word``, reach 60  -3.8 / 13.0 / 33.3  -2.3 / 9.7 / 25.4
+``in_word``, reach 40  -0.9 / 9.4 / 23.7   -2.0 / 6.7 / 18.6
+``drain_beat_q``, 60   -0.4 / 0.8 / 4.4    -0.1 / 0.9 / 4.2
+``drain_beat_q``, 40   2.0 / 5.1 / 20.6    0.4 / 2.3 / 10.0
+=====================  ==================  ==================
+
+With the branch reach at 40 um, the clock tree stage cloned ten branch drivers (16 leaves on the four register
+branches). A trial from the first build's placement, at 2 threads in a build of its own, gave at global route:
+
+=======================  ==============  ==============
+global route             reach 60        reach 40
+=======================  ==============  ==============
+setup at SS (ps)         -4.6 / -19      -7.4 / -67
+hold at FF (ps)          -2.6            +8.2
+clock arrival spread SS  62.0 ps         77.7 ps
+=======================  ==============  ==============
+
+Hold gains 10.8 ps at the cost of 2.8 ps of setup, and the spread over all registers widens, so the clock
+limits must be read again in the sign-off.
+
+Threshold trim
+--------------
+
+ASAP7's three threshold flavours of a cell share their footprint and pin shapes and differ only in the implant
+layer (the LEF macros of BUFx2 in R and SL differ in the RVTN and SLVTN layers alone), so a swap after the
+final route changes no wire. ``flow/lib/final_trim.tcl`` runs after the final stage on its database and
+extraction: a setup miss at SS swaps its path's cells to a faster flavour, a hold miss at FF to a slower one,
+and a swap is kept only where its endpoint gains and the other check through the cell stays within its margin
+(3 ps setup, 2 ps hold on the slice). On the first build's final slice it made one swap for setup and two for
+hold (FLW-0136), and sign-off's own slack check of that database (``--only slack``) gave::
+
+    figures: period_ns=0.889 setup_slack_ns=0.00243 hold_slack_ns=-0.000916
+
+Setup went from -6.3 to +2.4 ps. Hold did not move, because every cell on the path of ``in_word[176]`` is
+already in the slowest flavour. The trim is in the flow of the second build, with the 40 um reach.
