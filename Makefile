@@ -150,7 +150,8 @@ include handoff.mk
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off run of each, and the project's own checks on the
 # results. Each step runs even when another fails and leaves its exit status under build/signoff,
-# and the target fails unless every step passed.
+# and the target fails unless every step passed. The shell stops at a failing command, so each
+# step keeps its command's status before it writes it.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
@@ -173,19 +174,21 @@ signoff-steps: $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # The top's run reads the slice's, so it waits for it but runs whatever its verdict.
 $(SIGNOFF_OUT)/signoff-wvac_slice.step: wvac_slice-final
-	signoff run -j $(SIGNOFF_CORES_wvac_slice) signoff/wvac_slice.toml --record --out $(SIGNOFF_OUT)/wvac_slice; echo $$? > $(SIGNOFF_OUT)/signoff-wvac_slice.status
+	status=0; signoff run -j $(SIGNOFF_CORES_wvac_slice) signoff/wvac_slice.toml --record --out $(SIGNOFF_OUT)/wvac_slice || status=$$?; \
+	  echo $$status > $(SIGNOFF_OUT)/signoff-wvac_slice.status
 $(SIGNOFF_OUT)/signoff-wvac.step: wvac-final wvac-gds | $(SIGNOFF_OUT)/signoff-wvac_slice.step
-	signoff run -j $(SIGNOFF_CORES_wvac) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac; echo $$? > $(SIGNOFF_OUT)/signoff-wvac.status
+	status=0; signoff run -j $(SIGNOFF_CORES_wvac) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac || status=$$?; \
+	  echo $$status > $(SIGNOFF_OUT)/signoff-wvac.status
 
 # Own checks read the final netlists, databases and sign-off runs.
 $(SIGNOFF_OUT)/scan-shift.step: wvac_slice-final wvac-final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift; echo $$? > $(SIGNOFF_OUT)/scan-shift.status
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift || status=$$?; echo $$status > $(SIGNOFF_OUT)/scan-shift.status
 $(SIGNOFF_OUT)/flat-timing.step: | $(SIGNOFF_OUT)/signoff-wvac.step
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing; echo $$? > $(SIGNOFF_OUT)/flat-timing.status
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing || status=$$?; echo $$status > $(SIGNOFF_OUT)/flat-timing.status
 $(SIGNOFF_OUT)/targets.step: | $(SIGNOFF_OUT)/signoff-wvac.step
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets; echo $$? > $(SIGNOFF_OUT)/targets.status
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets || status=$$?; echo $$status > $(SIGNOFF_OUT)/targets.status
 $(SIGNOFF_OUT)/xcheck.step $(SIGNOFF_OUT)/latency.step: $(SIGNOFF_OUT)/%.step:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $*; echo $$? > $(SIGNOFF_OUT)/$*.status
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* || status=$$?; echo $$status > $(SIGNOFF_OUT)/$*.status
 
 images: runs/wvac_slice_place.png runs/wvac_place.png runs/wvac_congestion.png runs/wvac_slice_route.png runs/wvac_route.png
 
