@@ -77,6 +77,8 @@ make signoff 39512a4           top    repair route   --        --        --     
 branch reach 40 um             slice  global route   -7.4      -67       +8.2 FF    0         --   --          make_signoff.rst
 threshold trim                 slice  sign-off slack +2.4      0         -0.9 FF    --        --   --          make_signoff.rst
 full route after repair        top    repair route   --        --        --         --        0    --          make_signoff.rst
+make signoff bf43226           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
+make signoff bf43226           top    sign-off       -166.0    -9,782    -30.3 FF   0         0    7,297       make_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

@@ -137,3 +137,96 @@ hold (FLW-0136), and sign-off's own slack check of that database (``--only slack
 
 Setup went from -6.3 to +2.4 ps. Hold did not move, because every cell on the path of ``in_word[176]`` is
 already in the slowest flavour. The trim is in the flow of the second build, with the 40 um reach.
+
+Second build (``bf43226``)
+--------------------------
+
+The second build carried the 40 um branch reach, the threshold trim and up to six route attempts after
+post-route repair, but not yet the full route. The slice reached its views 1 hour 40 minutes after the start.
+Its first repair round's incremental route stopped twice on pin access and passed at the third attempt (36
+minutes for the three); the second round's passed at once.
+
+=================================  ==================  ==================
+slice, flow's final report         first build         second build
+=================================  ==================  ==================
+setup at SS before the trim        -5.4 ps             -2.5 ps
+setup at SS after the trim         --                  +4.6 ps (1 swap)
+hold at FF                         -1.5 ps             +10.0 ps
+merge / bank-loop headroom         +65.4 / +93.6 ps    +66.0 / +71.5 ps
+=================================  ==================  ==================
+
+The slice's sign-off run in the build (``-j 6``, 21 minutes) passed every check but failed on the two slack
+rows of signoff/pending, which no longer matched a miss::
+
+    SIGNOFF FAIL wvac_slice (not signed off): 27 passed; failed: slack; ...
+    fail pending/setup/func/SS: nothing fails under the pending row wvac_slice:slack:setup/func/SS: remove the row
+    fail pending/hold/*: nothing fails under the pending row wvac_slice:slack:hold/*: remove the row
+
+=================================  ==================  ==================
+slice sign-off                     first build         second build
+=================================  ==================  ==================
+setup at SS                        -6.3 ps             +4.3 ps
+hold at FF                         -0.9 ps             +10.0 ps
+port registers from the mean, SS   42.4 ps             21.7 ps
+clock slew at TT                   58.9 ps             38.1 ps
+IR drop VDD / VSS                  0.67 / 0.64%        0.67 / 0.64%
+cell area                          7,344 um2           7,367 um2
+=================================  ==================  ==================
+
+The rows were taken out (commit ``1a70cef``), and the same layout was signed off again from that commit
+(``signoff run -j 6 signoff/wvac_slice.toml --record``), outside ``make signoff``.
+
+``make signoff`` also left no status for the failed run, because the recipe's shell stopped at the failing
+command before it wrote the status; each step now keeps its command's status first.
+
+The top's incremental route after its repair stopped on pin access at both of the first two attempts, and the
+second attempt was stopped by hand. The top's repaired database was then routed in full by
+``flow/lib/full_route.tcl`` of commit ``1e5727d``, by hand at 8 threads, and the top's final stage, GDS and
+sign-off were run from that database with make and ``signoff run``, outside ``make signoff``.
+
+The full route of the top's repaired database took 24 minutes at 8 threads (9.2 GB) and ended with no marker
+after eight passes (21,083, 3,132, 2,260, 72, 8, 7, 7, 0 violations). The final stage took 5.5 minutes and the
+GDS merge 25 seconds. The top's flow figures, in ps:
+
+=================================  ==================  ==================
+top, second build                  repair's estimate   final, extracted
+=================================  ==================  ==================
+setup at SS, clk                   -10.8               -166.0
+setup at SS, fragment capture      --                  -10.7
+hold at FF, fragment inputs        --                  -30.0
+=================================  ==================  ==================
+
+The worst final path runs from the core reset synchronizer to ``u_flush_engine.beat[6]``. On it a BUFx2 that a
+repair inserted (``wire27207``, at x = 168 um) drives 165 um of wire to ``place12774`` (x = 333 um) with 45.3 fF
+and 301 ps of slew; that load's input is also the worst slew pin. The repair saw this net on a placement
+estimate, and the full route changed every other net's wires from the extraction the repair had read, so the
+gap cannot be split between the two from this build.
+
+The top's sign-off (``signoff run -j 12 signoff/wvac.toml --record`` from commit ``1a70cef``, 26 minutes)::
+
+    SIGNOFF OPEN wvac (not signed off): 26 passed; open: slack, clocks, electrical; ...
+    fail setup/func/SS: -0.16595 ns (at least 0), u_core_reset_sync.u_sync.stage2$_DFF_P_/QN to u_flush_engine.beat[6]$_SDFF_PP0_/D; 220 of 26349 endpoints miss
+    fail hold/func/FF: -0.03028 ns (at least 0), frag_word[917] to u_input_station.capture_word[917]$_DFF_P_/D; 952 of 26338 endpoints miss
+    fail slew/func/TT: 119.29 ps (at most 60), u_counters.event_q[1]$_SDFF_PN0_/CLK; 33 of 10548 pins over
+    fail slew/func/SS: 4 pins over; worst place12774/A 0.4508 ns (at most 0.32), _27526_/A 0.355 ns (at most 0.32)
+
+Levels passed on the slice's SIGNOFF PASS run, as did IR (1.24% VDD, 1.03% VSS), equivalence, the RTL proof,
+LVS, routing and DRC on sampled windows. The four open rows of signoff/pending were written again with these
+figures after the run. Whether the fourth pass's miss on ``flush_ready`` remains among this build's 220 setup endpoints was
+not read.
+
+Not done in this session: the cause of the 33 clock slew pins, the reset wire, and a repeat of
+``make signoff`` in one piece with the full route in the flow.
+
+The project's checks on the second build, run by hand after the top's sign-off: ``make scan-shift`` 21 chains
+passed; ``make targets`` 8 passed (IR shares 1.9% VDD and 1.66% VSS of 3%); ``make flat-timing`` on both
+sign-off runs' netlists and parasitics::
+
+    mode   corner setup_wns_ps setup_tns_ps  failing  hold_wns_ps  hold_tns_ps  failing
+    func   SS           -166.0     -12518.3      580         -7.4        -10.9        2
+    shift  SS            219.1          0.0        0        -13.1        -64.9       12
+    func   FF            122.5          0.0        0        -32.1     -10104.8     1096
+    shift  FF            491.1          0.0        0        -97.7     -11001.7     1046
+
+``make flat-timing`` exited 0 with these misses listed, because it fails only when a run fails; the slack
+itself is not judged by its exit status.

@@ -4,33 +4,33 @@ wvac,bench_cycles,3170
 wvac,bench_drain_beats_per_cycle,1
 wvac,bench_steady_end_ns,2404.3
 wvac,bench_steady_start_ns,356.934
-wvac,cell_area_um2,7405.08
+wvac,cell_area_um2,7297.16
 wvac,core_area_um2,111721
 wvac,die_area_um2,112929
 wvac,excepted_endpoints,874
 wvac,exceptions,16
-wvac,hold_slack_ns,-0.025379
+wvac,hold_slack_ns,-0.03028
 wvac,max_delays_ns,15.889
 wvac,period_ns,0.889
-wvac,power_mw,392.504
-wvac,setup_slack_ns,-0.087636
+wvac,power_mw,393.67
+wvac,setup_slack_ns,-0.165954
 wvac,synth_cells,27679
 wvac,timed_endpoints,53828
-wvac,wire_length_um,989472
+wvac,wire_length_um,986960
 wvac_slice,bench_aligned_vectors_per_cycle,1
 wvac_slice,bench_cycles,3170
 wvac_slice,bench_drain_beats_per_cycle,1
 wvac_slice,bench_steady_end_ns,2404.3
 wvac_slice,bench_steady_start_ns,356.934
-wvac_slice,cell_area_um2,7344.47
+wvac_slice,cell_area_um2,7367.35
 wvac_slice,core_area_um2,17293.5
 wvac_slice,die_area_um2,17777.8
 wvac_slice,excepted_endpoints,0
 wvac_slice,exceptions,4
-wvac_slice,hold_slack_ns,-0.000916
+wvac_slice,hold_slack_ns,0.010008
 wvac_slice,period_ns,0.889
-wvac_slice,power_mw,87.2237
-wvac_slice,setup_slack_ns,-0.006308
+wvac_slice,power_mw,87.3345
+wvac_slice,setup_slack_ns,0.004263
 wvac_slice,synth_cells,44786
 wvac_slice,timed_endpoints,30918
-wvac_slice,wire_length_um,489403
+wvac_slice,wire_length_um,488300

@@ -14,13 +14,13 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the frozen RTL of commit `4a80365`. The slice's timing, IR, clock and sign-off
-figures come from its rebuild from placement with the split clock tree, in the flow of this commit
-(runs/slice_clock_tree.rst). The top's figures come from its fourth pass (runs/top_fourth_pass.rst), which was
-built on the views of an earlier slice layout (slice setup -54.1 ps) and before the top's far pclk buffers;
-the flat timing figures come from the same pair. The layout target rows come from the earlier final layouts
-of the flows of commits `f2226f2` (slice) and `10300e3` (top). The design is not signed off: only a `signoff
-run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signoff/pending.
+Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant and
+sign-off figures of both levels come from the second whole `make signoff` build (started at commit `bf43226`,
+runs/make_signoff.rst). That run stopped at the top's post-route route; the top was then routed in full, taken
+to its GDS and signed off by hand with the flow of commit `1e5727d`, and the slice's layout was signed off again
+from commit `1a70cef` with the pending list corrected; `make signoff` at `1a70cef` has not run whole. The flat
+timing, scan and layout target rows come from the same build. The slice is signed off (SIGNOFF PASS);
+the top is not (SIGNOFF OPEN), so the design is not signed off. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,31 +28,32 @@ run` that ends in SIGNOFF PASS at every level is. Every miss is listed in signof
 | drain beats per cycle (DR-3) | 1.0 | 1.0 | same run, and `make latency` |
 | cycles from a vector to its last bank write, no conflict | at most 12 | 11 (west pair 10, east pair 11) | `make latency` |
 | bench runs on the RTL | all pass, under 40 s together | 12 of 12 pass, 1.7 s | `--only bench` at both levels |
-| line and branch coverage | 90% each | 100% lines, 97.3% branches (top); slice passes | `--only coverage`, both levels |
+| line and branch coverage | 90% each | top 100% lines, 97.3% branches; slice 100% lines, 97.9% branches | `--only coverage`, both levels |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, control 20 of 20 | `--only mutants`, top; runs/mutants.rst |
-| mutants caught, slice | 85% of 30, 70% of 20 in control | passes, four survivors | slice sign-off; runs/mutants.rst |
+| mutants caught, slice | 85% of 30, 70% of 20 in control | 28 of 30 (one proved equivalent), control 18 of 20 | slice sign-off; runs/mutants.rst |
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | -6.3 ps, 1 endpoint (`vec_word[811]` into its input register) | runs/slice_clock_tree.rst, slice sign-off |
-| slice hold at FF, extracted | no miss | -0.9 ps, 3 endpoints (`in_word` input registers) | runs/slice_clock_tree.rst, slice sign-off |
-| slice merge and bank-loop headroom | 60 ps each (DR-5) | +65.4 / +93.6 ps (flow, extracted, final layout) | flow's final report |
+| slice setup at SS, 889 ps, extracted | no miss | +4.3 ps (met; `vec_word[169]` into its input register) | slice sign-off, runs/make_signoff.rst |
+| slice hold at FF, extracted | no miss | +10.0 ps (met) | slice sign-off, runs/make_signoff.rst |
+| slice merge and bank-loop headroom | 60 ps each (DR-5) | +66.0 / +71.5 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
-| slice static IR drop | 1% (the slice's share of 3%) | 0.67% (met; estimate, 2 mW a macro) | slice sign-off |
-| top static IR drop | 2% (the top's share of 3%) | VDD 1.23%, VSS 1.02% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (`check_ir_shares.py`, passes) (estimate) | top sign-off, runs/top_fourth_pass.rst |
-| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 42.4 ps at SS (met); clock slew 58.9 ps at TT (met) | slice sign-off, runs/slice_clock_tree.rst |
-| top setup at SS, 889 ps, extracted | no miss | -87.6 ps, 481 endpoints (flush_ready to the flush data enables, fragment capture) | top sign-off, runs/top_fourth_pass.rst |
-| top hold, extracted | no miss | -25.4 ps at FF, 828 endpoints, all fragment inputs | top sign-off, runs/top_fourth_pass.rst |
-| top global-route overflow | none | 0 | runs/top_fourth_pass.rst |
-| top detailed route | no marker | 0 markers after 7 iterations (53 min), and after the post-route repair's route | runs/top_fourth_pass.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 24 checks passing (DRC on sampled windows, LVS, routing, equiv, rtl, crossings, gatesim among them); slack and clocks fail, electrical open, ir failed only on a pending row that no longer matched | `signoff run signoff/wvac.toml`, runs/top_fourth_pass.rst |
-| flat timing across both levels, extracted | no miss | setup -63.9 ps at SS (400 endpoints), hold -46.3 ps at FF (func, 1,344, fragment inputs first) and -61.0 ps (shift, apb_prdata outputs) | `make flat-timing` on the fourth pass's sign-off data, runs/top_fourth_pass.rst |
+| slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | slice sign-off |
+| top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.67% of the 3% in all (estimate) | top sign-off, runs/make_signoff.rst |
+| slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
+| slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` at `1a70cef`, runs/make_signoff.rst |
+| top setup at SS, 889 ps, extracted | no miss | -166.0 ps, 220 endpoints (core reset to the flush engine through a BUFx2 on 165 um of wire) | top sign-off, runs/make_signoff.rst |
+| top hold, extracted | no miss | -30.3 ps at FF, 952 endpoints, fragment inputs | top sign-off, runs/make_signoff.rst |
+| top global-route overflow | none | 0 | runs/make_signoff.rst |
+| top detailed route | no marker | 0 markers, and after the full route that followed the post-route repair | runs/make_signoff.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF OPEN with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack, clocks (pin slew 119.3 ps at TT) and electrical open, all in signoff/pending | `signoff run signoff/wvac.toml --record` at `1a70cef`, runs/make_signoff.rst |
+| flat timing across both levels, extracted | no miss | setup -166.0 ps at SS (func, 580 endpoints), hold -32.1 ps at FF (func, 1,096) and -97.7 ps (shift, 1,046) | `make flat-timing` on the second build's sign-off data, runs/make_signoff.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
-| slice utilization | 48% | 48.8% placed, 53.3% in the final layout (core as planned for 48%) | `scripts/check_targets.sh` on the final slice |
+| slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
 | channels | at most 10 um | widest 8.2 um (final) | `scripts/check_targets.sh` |
-| SLVT share | at most 32% of cells | slice 0.9% of all cells, 1.3% without fill (final); top 1.0% of all cells, 1.6% without fill (final) | `scripts/check_targets.sh` |
+| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 2.6% of all cells, 2.5% without fill (final) | `make targets` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -61,7 +62,7 @@ power) are estimates.
 
 Closed: the specification and reference model, the RTL of both levels at full size, the self-checking testbench
 (twelve runs on the RTL, passing), mutants and coverage at both levels (coverage in CI), constraints by mode for
-both levels, the slice's flow from synthesis to a routed, filled GDS that passes DRC, LVS and equivalence, the
+both levels, the slice's flow from synthesis to a routed, filled GDS that signs off (SIGNOFF PASS), the
 top's flow from synthesis through detailed routing to its GDS (merged with the routed slice's layout), with no routing marker, the floorplan and scan check, the
 scan shift simulation, the layout target checks, the X check, the latency check, and CI.
 
@@ -72,29 +73,23 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- Neither level is signed off. The slice's clock tree stage now splits leaves wider than the cluster
-  diameter and gives far leaves a clone of their branch driver, so the south channel's registers no longer
-  hang on a 100 um branch (runs/slice_clock_tree.rst). The rebuilt slice's full run ends in SIGNOFF FAIL with
-  26 checks passing: its clocks now meet both limits (port skew 42.4 ps, clock slew 58.9 ps at TT), and slack
-  misses by -6.3 ps at SS on one input register and -0.9 ps at FF on three, both in signoff/pending; clocks
-  also failed only because the two old pending rows no longer matched a miss, and the run was not repeated with
-  them taken out. The margins are thin, and the post-route repair reported clock pins up to 84 ps at SS behind
-  a useful-skew delay buffer and on a joined south leaf. Only the second repair round's route stopped on pin
-  access this time, so the rebuild from placement took about 3 hours 15 minutes to its views.
-- The top's full run on its fourth pass (runs/top_fourth_pass.rst) ends in SIGNOFF FAIL: setup -87.6 ps (481
-  endpoints), hold -25.4 ps at FF (828 fragment inputs), one slew pin and 13 pclk clock pins at 149.4 ps fail,
-  and three pending rows (output setup, port skew, IR) no longer matched a miss and were taken out after the
-  run; a run of slack, ir and clocks alone then gave OPEN, PASS and OPEN, but the full run was not repeated. Equivalence, RTL proof, IR on the second grid, port skew, LVS and
-  routing now pass. The top was built on the slice's views from before the scaled estimate, and its own
-  post-route repair, on the plain estimate, made setup worse (-68.2 to -89.4 ps in the flow). The resizer's
-  legalization of hold buffers inside the input station's region is fixed by lifting the region during repair.
-  A second post-route repair of the fourth pass, with the slice's scaled estimate and clock steps, gave
-  setup -90.1 ps and hold -44.5 ps at FF (a pclk repeater delayed a scan hop's register), so those settings
-  were left on the slice. The top's worst setup is the fan-out of `flush_ready` to the 512 `flush_data`
-  enables, which no estimate of the repair sees. The top's clock-tree stage now gives far pclk registers a
-  leaf buffer of their own (worst pclk pin slew 191 to 29 ps at SS on the placement estimate,
-  runs/top_pclk_tree.rst); that tree has been taken through global and detailed route in a trial build, not
-  through sign-off, and the top's figures above do not include it.
+- The slice's layout of the second whole build (`make signoff` at commit `bf43226`, runs/make_signoff.rst)
+  meets every limit in its sign-off: setup +4.3 ps at SS, hold +10.0 ps at FF, port registers within 21.7 ps
+  of the mean and clock slew 38.1 ps at TT. Two changes did it. Leaves more than 40 um (was 60) from their
+  branch driver now get a clone of it, so the input registers at both ends of the spine edge no longer sit up
+  to 33 ps after the mean and need four hold buffers, and the final database gets a threshold trim (swaps of
+  flavour, which change no wire). The build's own sign-off run failed only on the two slack rows of
+  signoff/pending, which no longer matched a miss; with them taken out, the same layout was signed off again
+  from commit `1a70cef`, outside `make signoff` (result below).
+- The top of the second build ends in SIGNOFF OPEN with 26 checks passing, and the slice's passing run now
+  satisfies its levels check. Its post-route repair brought the estimate to -10.8 ps of setup at SS, but the
+  full route that followed gave -166.0 ps (220 endpoints): the core reset reaches the flush engine through a
+  repair buffer (BUFx2, `wire27207`) that drives 165 um of wire with 301 ps of slew, whose load also carries the
+  worst slew pin (0.451 ns at SS). Hold misses on the fragment inputs (-30.3 ps at FF, 952 endpoints), and 33
+  clock pins exceed 60 ps of slew at TT (119.3 ps at `u_counters.event_q[1]`, cause not studied). The fourth
+  pass's worst setup, the fan-out of `flush_ready` to the 512 `flush_data` enables, is not the worst here;
+  whether it still misses was not read (the flush registers span 86 x 120 um around the `flush_ready` pin). The far pclk buffers of the clock tree stage
+  are in this build; which clocks the 33 slew pins belong to was not read.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
   share the window input by input, but 260 inputs are still short by up to 9 ps. Trials of a clock trunk at
@@ -114,10 +109,13 @@ Open:
   (runs/handoff_views.rst); it has been tried only on files from two different builds, and the ECO build
   cannot be handed off until its stages write their views. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
-- `make signoff` now runs three jobs and records both sign-off runs, but it has not been run in one piece:
-  the figures here come from its stages run one at a time. On this machine the slice alone took 2 hours
-  42 minutes to its views and the top 3 hours 40 minutes from its clock tree through its sign-off, so a whole
-  run would take about 6 hours 20 minutes against the 5 hours aimed at (runs/build_schedule.rst).
+- `make signoff` has been started twice from an empty build (runs/make_signoff.rst). The top's clock tree,
+  global route and detailed route now run beside the slice's routing, on timing models of the slice's clock
+  tree stage, and the slice reached its views in 1 hour 28 to 40 minutes on this machine. Both runs stopped at
+  the top's post-route repair, whose incremental route kept stopping on pin access (DRT-1231) at new pins of
+  unchanged cells. After three such attempts the flow now routes every signal net again on the guides that the
+  database keeps (no marker on the first build's top, run by hand); this has not yet run inside
+  `make signoff`. So no single `make signoff` has yet ended in one piece, and its time is not measured.
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
@@ -126,6 +124,8 @@ Open:
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
+- `make flat-timing` lists negative slack but exits 0 unless a run fails, so `make signoff` counts it as
+  passing while the flat timing misses.
 
 ## Tools
 
