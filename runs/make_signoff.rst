@@ -72,7 +72,7 @@ in its row between the routed and the repaired database, so the cause is not the
 them, and it was not found. The top's final stage, GDS and sign-off, and the scan shift, flat timing and target
 checks that read them, did not run, so ``make signoff`` failed after 1 hour 48 minutes.
 
-A fourth attempt, run by hand on the same database at 6 threads, got through pin access and stopped in its
+A fourth attempt, run outside make on the same database at 6 threads, got through pin access and stopped in its
 first pass (617 violations left at that point) on two more pins::
 
     [ERROR DRT-1231] Pin east_return_data\[119\]$_DFF_P_/SI does not have access point
@@ -81,7 +81,7 @@ first pass (617 violations left at that point) on two more pins::
 so more attempts are no cure. The repaired database keeps a guide for every routable net (48,092 nets with
 guides, 49 without, as in the global route's database), so a full route needs no new global route. After
 three attempts, ``flow/lib/full_route.tcl`` now takes every signal net's wires off and routes the whole block
-on those guides. The same commands, run by hand from a copy of the repair script's route step on the first
+on those guides. The same commands, run outside make from a copy of the repair script's route step on the first
 build's repaired top at 4 threads, took 46 minutes (8.5 GB) and ended with no marker after seven passes
 (20,712, 2,942, 2,129, 43, 2, 2, 0 violations). Its timing was not read, and the script itself has not yet run
 in a build.
@@ -180,8 +180,8 @@ The rows were taken out (commit ``1a70cef``), and the same layout was signed off
 command before it wrote the status; each step now keeps its command's status first.
 
 The top's incremental route after its repair stopped on pin access at both of the first two attempts, and the
-second attempt was stopped by hand. The top's repaired database was then routed in full by
-``flow/lib/full_route.tcl`` of commit ``1e5727d``, by hand at 8 threads, and the top's final stage, GDS and
+second attempt was stopped. The top's repaired database was then routed in full by
+``flow/lib/full_route.tcl`` of commit ``1e5727d``, outside make at 8 threads, and the top's final stage, GDS and
 sign-off were run from that database with make and ``signoff run``, outside ``make signoff``.
 
 The full route of the top's repaired database took 24 minutes at 8 threads (9.2 GB) and ended with no marker
@@ -215,10 +215,10 @@ LVS, routing and DRC on sampled windows. The four open rows of signoff/pending w
 figures after the run. Whether the fourth pass's miss on ``flush_ready`` remains among this build's 220 setup endpoints was
 not read.
 
-Not done in this session: the cause of the 33 clock slew pins, the reset wire, and a repeat of
+Not done yet: the cause of the 33 clock slew pins, the reset wire, and a repeat of
 ``make signoff`` in one piece with the full route in the flow.
 
-The project's checks on the second build, run by hand after the top's sign-off: ``make scan-shift`` 21 chains
+The project's checks on the second build, run outside ``make signoff`` after the top's sign-off: ``make scan-shift`` 21 chains
 passed; ``make targets`` 8 passed (IR shares 1.9% VDD and 1.66% VSS of 3%); ``make flat-timing`` on both
 sign-off runs' netlists and parasitics::
 

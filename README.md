@@ -17,7 +17,7 @@ Run records are in [runs/](runs/).
 Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant and
 sign-off figures of both levels come from the second whole `make signoff` build (started at commit `bf43226`,
 runs/make_signoff.rst). That run stopped at the top's post-route route; the top was then routed in full, taken
-to its GDS and signed off by hand with the flow of commit `1e5727d`, and the slice's layout was signed off again
+to its GDS and signed off outside `make signoff` with the flow of commit `1e5727d`, and the slice's layout was signed off again
 from commit `1a70cef` with the pending list corrected; `make signoff` at `1a70cef` has not run whole. The flat
 timing, scan and layout target rows come from the same build. The slice is signed off (SIGNOFF PASS);
 the top is not (SIGNOFF OPEN), so the design is not signed off. Every miss is listed in signoff/pending.
@@ -114,7 +114,7 @@ Open:
   tree stage, and the slice reached its views in 1 hour 28 to 40 minutes on this machine. Both runs stopped at
   the top's post-route repair, whose incremental route kept stopping on pin access (DRT-1231) at new pins of
   unchanged cells. After three such attempts the flow now routes every signal net again on the guides that the
-  database keeps (no marker on the first build's top, run by hand); this has not yet run inside
+  database keeps (no marker on the first build's top, run outside make); this has not yet run inside
   `make signoff`. So no single `make signoff` has yet ended in one piece, and its time is not measured.
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
