@@ -64,11 +64,10 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_backend_openroad,5_route,flow/wvac/detailed_route.tcl,$(TOP_EARLY_ENV))
 
 # POST-ROUTE REPAIR
-# One round of repair on the routed top's extracted parasitics and an incremental detailed route, in
-# the slice's script. A route session that ends with code 3 has listed nets to reroute. Each such
-# session of the top's first whole build found new pins, one or two at a time, of unchanged cells with
-# no new or moved neighbour, and a fourth stopped so in its first pass, so after three every signal net
-# is routed again, as on the slice.
+# One round of repair on the routed top's extracted parasitics, in the slice's script, and then a
+# full route of every signal net on the kept guides. In both whole builds each incremental route of
+# the top's repair that ran to its end stopped on pin access (DRT-1231) at new pins of unchanged
+# cells, five sessions in all, so the top does not try it.
 TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
   flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl flow/lib/full_route.tcl
 $(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
@@ -76,17 +75,7 @@ $(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
 	$(call top_backend_openroad,5_2_repair_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=1)
 	$(call top_backend_openroad,5_2_repair_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=1)
-	@rm -f $(TOP_DIR)/reports/repair_reroute.txt
-	@for attempt in $(REPAIR_ROUTE_ATTEMPTS); do \
-	  echo "post-route repair route, attempt $$attempt"; \
-	  status=0; $(TOP_BACKEND_ENV) REPAIR_STEP=route REPAIR_ROUND=1 $(TIME) -o $(TOP_DIR)/logs/5_2_repair_route$$attempt.time \
-	    $(TOP_BACKEND_OPENROAD) flow/lib/post_route_repair.tcl > $(TOP_DIR)/logs/5_2_repair_route$$attempt.log 2>&1 || status=$$?; \
-	  [ $$status -eq 0 ] && exit 0; \
-	  [ $$status -eq 3 ] || { tail -20 $(TOP_DIR)/logs/5_2_repair_route$$attempt.log; exit 1; }; \
-	done; echo "the post-route repair's route stopped on pin access $(words $(REPAIR_ROUTE_ATTEMPTS)) times; routing every net again"; \
-	$(TOP_BACKEND_ENV) REPAIR_ROUND=1 $(TIME) -o $(TOP_DIR)/logs/5_2_repair_route_full.time \
-	  $(TOP_BACKEND_OPENROAD) flow/lib/full_route.tcl > $(TOP_DIR)/logs/5_2_repair_route_full.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/5_2_repair_route_full.log; exit 1; }
+	$(call top_backend_openroad,5_2_repair_route_full,flow/lib/full_route.tcl,REPAIR_ROUND=1)
 
 # FILL, FINAL DATABASE AND GDS
 # TOP_FINAL_SOURCE = repair takes the repaired database to the final stage, in a folder of its own

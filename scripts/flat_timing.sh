@@ -314,3 +314,6 @@ if ((${#failed[@]})); then
   done
   fail "${#failed[@]} runs failed"
 fi
+if ((${#negative[@]} || ${#unclocked[@]})); then
+  fail "${#negative[@]} negative slack figures and ${#unclocked[@]} runs with unclocked registers"
+fi

@@ -119,6 +119,13 @@ if {[info exists repair_wire_scale]} {
   utl::info FLW 162 [format "changed nets estimated at %.4g kohm/um and %.4g fF/um (x%s, x%s)" \
     $wire_resistance $wire_capacitance $resistance_scale $capacitance_scale]
 }
+# The resizer estimates a changed net only when its own parasitics source is set, and read_spef
+# does not set it, so without this the new nets of the top's repair were timed with no wire at all
+# (EST-0027): a BUFx2 that the repair put on a 165 um wire read -10.8 ps of setup in the repair
+# and -166.0 ps in sign-off. The estimate is made first and the SPEF then replaces it on every net.
+if {[info exists repair_estimate_changed_nets] && $repair_estimate_changed_nets} {
+  estimate_parasitics -placement
+}
 foreach corner $corners {
   read_spef -corner $corner $block_dir/$repair_input.spef
 }
@@ -230,8 +237,27 @@ set clock_changes {}
 # leaf buffer already receives a slow edge, the net above gets a repeater beside the slow loads,
 # which then drives those loads alone, and the long wire ends on the repeater's input, whose slew the
 # limit does not cover. The driver's size hardly matters on such a wire, so it is not resized.
+# Where the leaf buffer's own edge is fast and the block asks for it, the leaf net itself gets a
+# repeater for its loads near the slow load farthest from the buffer. Port registers stay on the
+# leaf, because the port skew limit holds them near the mean arrival.
+proc insert_clock_repeater {net loads x y} {
+  global repair_clock_repeater clock_changes repeater_index
+  set buffer_name clock_repeater_$repeater_index
+  insert_buffer -buffer_cell $repair_clock_repeater \
+    -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] -location [list $x $y] \
+    -buffer_name $buffer_name -net_name clknet_$buffer_name
+  # insert_buffer appends a number to the names that it is given, so the new net is found from a load
+  set repeater_net [[lindex $loads 0] getNet]
+  $repeater_net setSigType CLOCK
+  lappend clock_changes $net $repeater_net
+  utl::info FLW 186 [format "clock net %s: repeater %s at (%.1f, %.1f) um for %d loads" [$net getName] \
+    [[[$repeater_net getFirstOutput] getInst] getName] $x $y [llength $loads]]
+  incr repeater_index
+}
+
 if {[info exists repair_clock_slew]} {
   set slow_loads [dict create]
+  set far_loads [dict create]
   foreach net $clock_nets {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || !([is_register_clock $iterm] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
@@ -246,12 +272,14 @@ if {[info exists repair_clock_slew]} {
       if {$driver_input ne "NULL" && [[$driver_input getNet] getFirstOutput] ne "NULL" \
           && [get_property [get_pins [pin_name $driver_input]] slew_max] > $repair_clock_slew_input} {
         dict lappend slow_loads [[$driver_input getNet] getName] $driver_input
+      } elseif {[info exists repair_clock_slew_far_loads] && $repair_clock_slew_far_loads && $driver_output ne "NULL"} {
+        dict lappend far_loads [$net getName] $iterm
       } else {
         utl::warn FLW 188 [format "clock pin %s at %.1f ps with a fast edge at its driver" [pin_name $iterm] $slew]
       }
     }
   }
-  set index 0
+  set repeater_index 0
   dict for {name loads} $slow_loads {
     set net [$design findNet $name]
     set loads [lsort -unique $loads]
@@ -262,20 +290,49 @@ if {[info exists repair_clock_slew]} {
         lappend loads $iterm
       }
     }
-    set loads [lsort -unique $loads]
-    set x [expr {$load_x / double($dbu)}]
-    set y [expr {$load_y / double($dbu)}]
-    set buffer_name clock_repeater_$index
-    insert_buffer -buffer_cell $repair_clock_repeater \
-      -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] -location [list $x $y] \
-      -buffer_name $buffer_name -net_name clknet_$buffer_name
-    # insert_buffer appends a number to the names that it is given, so the new net is found from a load
-    set repeater_net [[lindex $loads 0] getNet]
-    $repeater_net setSigType CLOCK
-    lappend clock_changes $net $repeater_net
-    utl::info FLW 186 [format "clock net %s: repeater %s at (%.1f, %.1f) um for %d loads" $name \
-      [[[$repeater_net getFirstOutput] getInst] getName] $x $y [llength $loads]]
-    incr index
+    insert_clock_repeater $net [lsort -unique $loads] [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]
+  }
+
+  if {[dict size $far_loads] > 0} {
+    set port_registers [dict create]
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set port_registers [get_full_name [[get_property $path endpoint] instance]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {![$start is_top_level_port]} {
+        dict set port_registers [get_full_name [$start instance]] 1
+      }
+    }
+  }
+  dict for {name loads} $far_loads {
+    set net [$design findNet $name]
+    lassign [sink_point [$net getFirstOutput]] driver_x driver_y
+    set far ""
+    set far_distance -1
+    foreach iterm $loads {
+      lassign [sink_point $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+        set far $iterm
+        set far_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      }
+    }
+    lassign [sink_point $far] far_x far_y
+    set group {}
+    foreach iterm [$net getITerms] {
+      lassign [sink_point $iterm] x y
+      if {[$iterm isInputSignal] && abs($x - $far_x) + abs($y - $far_y) <= $leaf_limit / 2 \
+          && ![dict exists $port_registers [sta_name [[$iterm getInst] getName]]]} {
+        lappend group $iterm
+      }
+    }
+    if {$group eq ""} {
+      utl::warn FLW 139 [format "clock net %s: its far slow loads are port registers, left on the leaf" $name]
+      continue
+    }
+    lassign [group_center $group] load_x load_y
+    insert_clock_repeater $net $group [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]
   }
   foreach net $clock_changes {
     est::estimate_parasitic_net [get_nets [sta_name [$net getName]]]
@@ -385,7 +442,13 @@ set clock_period [get_property [get_clocks clk] period]
 if {$headroom_endpoints ne ""} {
   set_max_delay [expr {$clock_period - $headroom}] -to $headroom_endpoints
 }
-repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $max_utilization -verbose
+# Buffer removal joins two nets' routes in the incremental global route, which stopped with GRT-0703
+# at a pin without a segment once the resizer estimated the changed nets itself.
+set setup_repair_args {}
+if {[info exists repair_estimate_changed_nets] && $repair_estimate_changed_nets} {
+  lappend setup_repair_args -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $max_utilization {*}$setup_repair_args -verbose
 if {$headroom_endpoints ne ""} {
   unset_path_exceptions -to $headroom_endpoints
   source flow/$block/groups.tcl

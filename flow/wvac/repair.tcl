@@ -5,3 +5,18 @@
 set repair_setup_margin 5
 set repair_slew_margin 20
 set repair_split_leaves 0
+
+# Nets that the repair changes are estimated from their placement. The slice's signed-off layout
+# was repaired without this setting, and keeps it.
+set repair_estimate_changed_nets 1
+
+# CLOCK SLEW
+# The second whole build's top had 33 clock pins over 60 ps at TT, the worst at 119.3 ps on leaf
+# clkbuf_leaf_10_clk_regs, whose buffer stands among the flush registers on the east edge and whose
+# net also reaches four counter registers 75 to 94 um to the west. The slice's thresholds are used
+# (64 ps at SS for about 57 ps at TT), and a leaf with a fast edge at its buffer gets a repeater
+# beside its far loads.
+set repair_clock_slew 64
+set repair_clock_slew_input 85
+set repair_clock_slew_far_loads 1
+set repair_clock_repeater BUFx12_ASAP7_75t_R
