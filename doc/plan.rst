@@ -619,12 +619,19 @@ session's wall time and peak memory are in its ``.time`` file under the build's 
 Repair on routed data
 ---------------------
 
-Each level's routed database is repaired once more on its own extraction, and the changes are routed
-incrementally; the slice runs two such rounds. A net that a round changes has no extraction until it is
-routed, so the resizer estimates it from its placement. On the slice that estimate gave the changed nets 60 to
-71% of their routed RC, so the slice's rounds scale the signal wire estimate by 1.5 in resistance and 1.15 in
-capacitance. The top's rounds use the plain estimate, because the slice's factors did not carry over there
-(runs/top_fourth_pass.rst).
+Each level's routed database is repaired once more on its own extraction; the slice runs two such rounds and
+routes the changes incrementally. A net that a round changes has no extraction until it is routed, so it must
+be estimated from its placement. The resizer does that only when its own parasitics source is set, and
+``read_spef`` does not set it (EST-0027). The top's round therefore estimates every net from placement first
+and reads the extraction over the estimate, so only the changed nets keep it. Without this step a repair
+buffer of the second whole build drove a 165 um reset wire that the repair timed with no wire at all, at
+-10.8 ps, and sign-off read -166.0 ps (runs/top_repair_estimate.rst). With the estimate on, buffer removal
+in the setup repair stopped the incremental global route with GRT-0703, so the top's setup repair skips it.
+
+The slice's rounds run without the estimate, and its signed-off layout comes from them. Their changed nets
+were timed without wire, except the split clock nets, which are estimated one by one with the signal wire
+scaled by 1.5 in resistance and 1.15 in capacitance (the slice's changed nets had 60 to 71% of their routed
+RC in the estimate). Turning the estimate on for the slice is left to its next rebuild.
 
 Each round on the slice first mends two clock faults that the tree builder leaves and that only routed data
 shows:
@@ -641,13 +648,21 @@ shows:
   clocked up to 69 ps before their launch registers, are the case in point.
 
 After its hold repair, a round on the slice gives an HB1 (about 12 ps at FF and 23 ps at SS) to each endpoint
-that the repair left below zero (RSZ-0064), where its setup at SS has 30 ps to spare. The top's rounds take
-none of these steps: a repeater on its long pclk wire clocked a register 86 ps later at FF and cost its scan
-hop 79 ps of hold (runs/top_fourth_pass.rst), and its clock tree is to be built anew.
+that the repair left below zero (RSZ-0064), where its setup at SS has 30 ps to spare.
+
+The top's round takes only the clock slew step, at the slice's thresholds. A leaf whose own buffer has a
+fast edge but whose net reaches registers far away gets a repeater for the loads near its farthest slow load,
+unless they are port registers, which the port skew limit holds near the mean. Such a repeater on the top's
+long pclk wire once clocked a register 86 ps later at FF, because the long wire then ended on the repeater's
+input, and cost its scan hop 79 ps of hold while the repair still timed new nets without wire
+(runs/top_fourth_pass.rst). On the second whole build's routed top every such far group was port registers,
+so the step placed none (runs/top_repair_estimate.rst).
 
 A repair's incremental route can stop on a pin without an access point (DRT-1231) of an unchanged cell.
-The net at that pin then loses its wires and the route runs again, three times at most. Each attempt can
-find new pins, so after the third every signal net is routed again on the guides that the database keeps.
+On the slice, the net at that pin then loses its wires and the route runs again, three times at most. Each
+attempt can find new pins, so after the third every signal net is routed again on the guides that the
+database keeps. Each of the top's incremental routes that ran to its end so stopped, five in the two whole
+builds, so the top routes every signal net again at once.
 
 The slice's final database then gets a threshold trim. A cell's three flavours share footprint and pins, so
 a swap changes no wire: a setup miss at SS takes its path's cells to a faster flavour and a hold miss at FF to a

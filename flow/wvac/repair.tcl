@@ -10,6 +10,11 @@ set repair_split_leaves 0
 # was repaired without this setting, and keeps it.
 set repair_estimate_changed_nets 1
 
+# The plain estimate left the reset wire that the repair buffered (165 um after wire27207) at 65% of its
+# extracted capacitance and about half of its wire delay, and the routed top read -92.2 ps at SS where
+# the repair had read +5.0. The slice's factors are used (an RC of 1.73 times the estimate).
+set repair_wire_scale {1.5 1.15}
+
 # CLOCK SLEW
 # The second whole build's top had 33 clock pins over 60 ps at TT, the worst at 119.3 ps on leaf
 # clkbuf_leaf_10_clk_regs, whose buffer stands among the flush registers on the east edge and whose
