@@ -197,9 +197,9 @@ depth tie on one pixel                   earlier vector, lowest lane   lowest pr
 pixel hit only at depth ``FFFF_FFFF``    drains as all ones            drains with its word
 slice cells at synthesis                 44,794                        53,078
 slice flip-flops                         7,191                         7,447
-slice layout                             routed, sign-off fails on     cones copied into it, not
-                                         clocks only                   yet routed
-merge and bank-loop setup slack, SS      +65.6 / +76.9 ps, extracted   -72.2 / -30.7 ps, placement
+slice layout                             routed, SIGNOFF PASS          cones copied into an earlier
+                                                                       layout, not yet routed
+merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   -72.2 / -30.7 ps, placement
                                                                        estimates after repair
 =======================================  ============================  ============================
 
@@ -214,37 +214,29 @@ sign-off exists yet. Every bench run and the tie run pass on the ECO's RTL at bo
 Known misses and estimates
 ==========================
 
-Neither level is signed off. The slice's last full run ends in SIGNOFF FAIL on slack, its clocks failing only on two pending rows that no longer matched a miss. The top's
-ends in SIGNOFF FAIL on slack and clocks with electrical open, and its ir check failed only on a pending row
-that no longer matched a miss. Every miss is listed in the project's pending list:
+The slice is signed off and the top is not, so the block is not signed off. In the third whole build
+(record *Whole builds with make signoff*) the slice's run ends in SIGNOFF PASS. The top's ends in SIGNOFF FAIL
+on slack and clocks, and its electrical check failed only on a pending row that no longer matched a miss.
+Every miss is listed in the project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-slice setup at SS                            -6.3 ps on one input register (``in_word[811]``)
-slice hold at FF                             -0.9 ps on three input registers (``in_word[176]``), in both
-                                             modes
-top setup at SS                              -87.6 ps, 481 endpoints, worst from ``flush_ready`` to the
-                                             ``flush_data`` enables, then the fragment capture registers
-                                             (-33.7 ps)
-top hold at the fragment inputs              -10.3 ps at SS, -18.5 ps at TT, -25.4 ps at FF (828
+top setup at SS                              -36.6 ps, 117 endpoints, worst on the fragment inputs, then
+                                             from ``flush_ready`` to the ``flush_data`` enables (-25.3 ps)
+top hold at the fragment inputs              -19.6 ps at SS, -21.5 ps at TT, -24.7 ps at FF (1,064
                                              endpoints), in both modes
-top data slew                                one pin at 326.8 ps at SS against 320 ps
-top ``pclk`` clock slew                      149.4 ps at TT against 60 ps, 13 of 10,548 clock pins
-flat timing across both levels               setup -63.9 ps at SS, hold -46.3 ps at FF (func) and -61.0 ps
-                                             at the ``apb_prdata`` outputs (shift)
+top clock slew                               135.7 ps at TT against 60 ps, 12 of 10,548 clock pins
+flat timing across both levels               setup -62.9 ps at SS, hold -16.3 ps at FF (func) and -76.4 ps
+                                             (shift)
 ===========================================  ==============================================================
 
-Read against the budgets, the setup miss means that tile writeback would have to present ``flush_ready``
-about 88 ps earlier than its budget allows, and the hold miss that the fragment source would have to hold its
-outputs about 25 ps past the mean clock arrival at FF, until the block is mended. The fragment inputs' window is
-set by the 5% derate on the whole clock latency with no common-path credit, and 260 inputs are short by up to
-9 ps (record *Top: clock trunk trials at the clock-tree stage*).
-
-The current pair of layouts is not one build. The top's fourth pass was built on the slice's views from before
-the scaled wire estimate (slice setup -54.1 ps in the flow), and its GDS holds that slice, while the slice's
-figures above are those of the later repaired slice. A hand-off taken from one build folder is consistent,
-but the top has not yet been built on the repaired slice.
+Read against the budgets, the setup miss means that the fragment source would have to present its outputs
+about 37 ps earlier than its budget allows, and tile writeback ``flush_ready`` about 26 ps earlier, and the
+hold miss that the fragment source would have to hold its outputs about 25 ps past the mean clock arrival at
+FF, until the block is mended. The fragment inputs' window is set by the 5% derate on the whole clock latency
+with no common-path credit, and by the capture registers' clock offsets from the mean, which have opposite
+signs at SS and FF (record *Estimate of changed nets in the top's post-route repair*).
 
 These figures are estimates or were not fully checked:
 

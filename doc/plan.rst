@@ -543,6 +543,12 @@ Each fragment capture register whose hold at FF misses 20 ps gets delay cells at
 15 ps. The window is so shared out input by input, where hold repair alone stopped with the fragment inputs
 failing.
 
+In the second whole build this still left 949 inputs short at FF, with a median of 15 ps of setup at SS,
+and a delay cell costs about twice at SS what it gives at FF. The capture registers hang at the west end of
+the tree behind trunk repeaters and a leaf whose wire delays do not scale with the corner, so they are
+clocked about 12 ps before the mean at SS and about 16 ps after it at FF, and both checks lose. The window
+needs a capture tree that scales with the corner as the mean does (runs/top_repair_estimate.rst).
+
 Sizing
 ======
 

@@ -79,6 +79,12 @@ threshold trim                 slice  sign-off slack +2.4      0         -0.9 FF
 full route after repair        top    repair route   --        --        --         --        0    --          make_signoff.rst
 make signoff bf43226           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
 make signoff bf43226           top    sign-off       -166.0    -9,782    -30.3 FF   0         0    7,297       make_signoff.rst
+repair estimate, plain         top    final          -92.2     -8,937    -31.0 FF   0         0    --          top_repair_estimate.rst
+repair estimate, scaled        top    final          -27.0     -2,163    -29.5 FF   0         0    --          top_repair_estimate.rst
+fragment port buffers BUFx4    top    clock tree     +12.8     --        -86.0 FF   --        --   --          top_repair_estimate.rst
+threshold trim                 top    final          -26.0     -918      --         --        --   --          top_repair_estimate.rst
+make signoff 4f0fa5c           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
+make signoff 4f0fa5c           top    sign-off       -36.6     -1,088    -24.7 FF   0         0    7,344       make_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

@@ -230,3 +230,79 @@ sign-off runs' netlists and parasitics::
 
 ``make flat-timing`` exited 0 with these misses listed, because it fails only when a run fails; the slack
 itself is not judged by its exit status.
+
+Third build (``ef37b1e``, top repair from ``4f0fa5c``)
+-----------------------------------------------------
+
+The third build started from a fresh clone of commit ``ef37b1e`` with an empty build folder and ran
+``make signoff`` to its end in one piece: 2 hours 51 minutes (10,255 s), every step run. It carried the
+post-route repair's estimate of changed nets at the top, the top's full route at once after its repair and
+the flat timing's failure on negative slack (runs/top_repair_estimate.rst). One hour 18 minutes into the
+run, while the slice was still in its first repair round, the checkout was moved to commit ``4f0fa5c``, which
+adds the slice's wire scale to the top's repair settings (``flow/wvac/repair.tcl``) and changes the plan.
+That file is read only by the top's repair, which started 20 minutes later, so every file that the build
+read is that of ``4f0fa5c``.
+
+The slice repeated the second build: the same routed wire length (488,864 um), the same final figures and the
+same sign-off, ``SIGNOFF PASS wvac_slice: 28 passed`` with setup +4.3 ps and hold +10.0 ps. It reached its
+views 1 hour 37 minutes after the start. The top's placement differed slightly from the second build's
+(HPWL 840,882.8 against 840,884.2 um), so the top's layout is not that of the second build.
+
+Wall time of the longest sessions, from ``scripts/stage_times.py`` (peak memory in GB):
+
+======================================  ======  ==========  =========
+session                                 level   wall (min)  peak (GB)
+======================================  ======  ==========  =========
+detailed route                          slice   22.8        8.8
+first repair round, three routes        slice   35.0        9.3
+second repair round, route              slice   9.4         9.2
+global route and its repair             top     24.1        3.0
+detailed route                          top     22.8        8.6
+post-route repair                       top     4.1         3.2
+full route after the repair             top     26.1        14.1
+final stage                             top     6.0         4.5
+sign-off, slice (``-j 6``)              slice   19          --
+sign-off, top (``-j 12``)               top     26          --
+======================================  ======  ==========  =========
+
+The top's full route ended with no marker. The flow's final report of the top read setup -21.5 ps (clk)
+and -32.9 ps (fragment capture) at SS and hold -23.7 ps at FF. Its sign-off::
+
+    SIGNOFF FAIL wvac (not signed off): 26 passed; failed: electrical; open: slack, clocks; ...
+    fail setup/func/SS: -0.036633 ns (at least 0), frag_word[975] to u_input_station.capture_word[975]$_DFF_P_/D; 117 of 26349 endpoints miss
+    fail hold/func/FF: -0.024726 ns (at least 0), frag_word[928] to u_input_station.capture_word[928]$_DFF_P_/D; 1064 of 26338 endpoints miss
+    fail slew/func/TT: 135.71 ps (at most 60), u_counters.event_q[1]$_SDFF_PN0_/CLK; 12 of 10548 pins over
+    fail pending/slew/*: nothing fails under the pending row wvac:electrical:slew/*: remove the row
+
+The reset wire is mended and no data pin is over its slew limit (worst 0.3119 ns at SS), so ``electrical``
+failed only on its stale pending row. Port skew was 34.5 ps at SS, IR 1.24% (VDD) and 1.03% (VSS), and
+levels, DRC on sampled windows, LVS, routing, equivalence and the RTL proof passed.
+
+=================================  ==================  ==================
+top sign-off                       second build        third build
+=================================  ==================  ==================
+setup at SS                        -166.0 ps, 220      -36.6 ps, 117
+hold at FF                         -30.3 ps, 952       -24.7 ps, 1,064
+clock pins over 60 ps at TT        33, worst 119.3     12, worst 135.7
+data pins over slew limit, SS      4, worst 0.451 ns   0, worst 0.312 ns
+=================================  ==================  ==================
+
+The setup misses are now the fragment inputs and the ``flush_ready`` fan-out to the ``flush_data``
+enables (-25.3 ps), and hold is the fragment inputs only. signoff/pending was written again after the run.
+
+The project's checks in the same run: ``make scan-shift`` 21 chains passed, ``make targets`` 8 passed (IR
+shares 1.9% VDD and 1.66% VSS of 3%), ``make xcheck`` and ``make latency`` passed. ``make flat-timing`` failed,
+as it now must with negative slack::
+
+    mode   corner setup_wns_ps setup_tns_ps  failing  hold_wns_ps  hold_tns_ps  failing
+    func   SS            -62.9     -19951.3     1478          7.0          0.0        0
+    shift  SS            175.0          0.0        0         11.2          0.0        0
+    func   FF            115.3          0.0        0        -16.3      -4748.0      761
+    shift  FF            465.1          0.0        0        -76.4      -5042.3      593
+    flat_timing: 6 negative slack figures and 0 runs with unclocked registers
+
+Flat timing takes the mean clock arrival over the slices' registers too (744.6 ps at SS, against the top's
+718.1), so the fragment inputs launch later there than in the top's sign-off and their setup is worse.
+
+Not done: the fragment window and the ``flush_ready`` fan-out, the 12 clock slew pins (port registers on a
+wide leaf), and the slice's post-route repair with the estimate of changed nets.

@@ -14,13 +14,13 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant and
-sign-off figures of both levels come from the second whole `make signoff` build (started at commit `bf43226`,
-runs/make_signoff.rst). That run stopped at the top's post-route route; the top was then routed in full, taken
-to its GDS and signed off outside `make signoff` with the flow of commit `1e5727d`, and the slice's layout was signed off again
-from commit `1a70cef` with the pending list corrected; `make signoff` at `1a70cef` has not run whole. The flat
-timing, scan and layout target rows come from the same build. The slice is signed off (SIGNOFF PASS);
-the top is not (SIGNOFF OPEN), so the design is not signed off. Every miss is listed in signoff/pending.
+Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant,
+sign-off, flat timing, scan and layout target figures of both levels come from the third whole `make signoff`
+build, which ran from an empty build folder to its end in 2 hours 51 minutes (runs/make_signoff.rst). It
+started at commit `ef37b1e`, and its checkout was moved to commit `4f0fa5c` before the top's post-route repair,
+the only stage that reads the one changed file, so every file that it read is that of `4f0fa5c`. The slice is
+signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on slack, clock slew and a pending row that no longer
+matches a miss), so the design is not signed off. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,20 +34,21 @@ the top is not (SIGNOFF OPEN), so the design is not signed off. Every miss is li
 | no unknown control output after reset | none | none, judged from the third edge of each clock | `make xcheck` |
 | slice cells at synthesis | planned 24,000 (locked limit 1.5 x 48,000) | 44,786 (sign-off's count) | runs/slice_signoff.rst |
 | top's own cells at first synthesis | planned 17,000 (locked limit 1.5 x 24,000) | 30,007 | runs/synth_first.rst |
-| slice setup at SS, 889 ps, extracted | no miss | +4.3 ps (met; `vec_word[169]` into its input register) | slice sign-off, runs/make_signoff.rst |
+| slice setup at SS, 889 ps, extracted | no miss | +4.3 ps (met) | slice sign-off, runs/make_signoff.rst |
 | slice hold at FF, extracted | no miss | +10.0 ps (met) | slice sign-off, runs/make_signoff.rst |
 | slice merge and bank-loop headroom | 60 ps each (DR-5) | +66.0 / +71.5 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | slice sign-off |
 | top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.67% of the 3% in all (estimate) | top sign-off, runs/make_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
-| slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` at `1a70cef`, runs/make_signoff.rst |
-| top setup at SS, 889 ps, extracted | no miss | -166.0 ps, 220 endpoints (core reset to the flush engine through a BUFx2 on 165 um of wire) | top sign-off, runs/make_signoff.rst |
-| top hold, extracted | no miss | -30.3 ps at FF, 952 endpoints, fragment inputs | top sign-off, runs/make_signoff.rst |
+| slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
+| top setup at SS, 889 ps, extracted | no miss | -36.6 ps, 117 endpoints (fragment inputs; `flush_ready` to the `flush_data` enables -25.3 ps) | top sign-off, runs/make_signoff.rst |
+| top hold, extracted | no miss | -24.7 ps at FF, 1,064 endpoints, fragment inputs | top sign-off, runs/make_signoff.rst |
 | top global-route overflow | none | 0 | runs/make_signoff.rst |
-| top detailed route | no marker | 0 markers, and after the full route that followed the post-route repair | runs/make_signoff.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF OPEN with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack, clocks (pin slew 119.3 ps at TT) and electrical open, all in signoff/pending | `signoff run signoff/wvac.toml --record` at `1a70cef`, runs/make_signoff.rst |
-| flat timing across both levels, extracted | no miss | setup -166.0 ps at SS (func, 580 endpoints), hold -32.1 ps at FF (func, 1,096) and -97.7 ps (shift, 1,046) | `make flat-timing` on the second build's sign-off data, runs/make_signoff.rst |
+| top detailed route | no marker | 0 markers, also after the full route that follows the post-route repair | runs/make_signoff.rst |
+| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 34.5 ps at SS (met); clock slew 135.7 ps at TT on 12 pins | top sign-off, runs/make_signoff.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack and clocks open (in signoff/pending), electrical failed only on its pending row, which matched no miss (no data pin over its slew limit) | `signoff run signoff/wvac.toml --record` in `make signoff`, runs/make_signoff.rst |
+| flat timing across both levels, extracted | no miss | setup -62.9 ps at SS (func, 1,478 endpoints), hold -16.3 ps at FF (func, 761) and -76.4 ps (shift, 593) | `make flat-timing` in `make signoff`, runs/make_signoff.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
@@ -64,7 +65,8 @@ Closed: the specification and reference model, the RTL of both levels at full si
 (twelve runs on the RTL, passing), mutants and coverage at both levels (coverage in CI), constraints by mode for
 both levels, the slice's flow from synthesis to a routed, filled GDS that signs off (SIGNOFF PASS), the
 top's flow from synthesis through detailed routing to its GDS (merged with the routed slice's layout), with no routing marker, the floorplan and scan check, the
-scan shift simulation, the layout target checks, the X check, the latency check, and CI.
+scan shift simulation, the layout target checks, the X check, the latency check, a whole `make signoff` from
+an empty build, and CI.
 
 The RTL is frozen at commit `4a80365`. Its last two changes were called for by the top's runs: a register for the
 counters' events beside them (the BUBBLES path missed setup by 183.8 ps after the top's clock tree,
@@ -73,29 +75,28 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 
 Open:
 
-- The slice's layout of the second whole build (`make signoff` at commit `bf43226`, runs/make_signoff.rst)
-  meets every limit in its sign-off: setup +4.3 ps at SS, hold +10.0 ps at FF, port registers within 21.7 ps
-  of the mean and clock slew 38.1 ps at TT. Two changes did it. Leaves more than 40 um (was 60) from their
-  branch driver now get a clone of it, so the input registers at both ends of the spine edge no longer sit up
-  to 33 ps after the mean and need four hold buffers, and the final database gets a threshold trim (swaps of
-  flavour, which change no wire). The build's own sign-off run failed only on the two slack rows of
-  signoff/pending, which no longer matched a miss; with them taken out, the same layout was signed off again
-  from commit `1a70cef`, outside `make signoff` (result below).
-- The top of the second build ends in SIGNOFF OPEN with 26 checks passing, and the slice's passing run now
-  satisfies its levels check. Its post-route repair brought the estimate to -10.8 ps of setup at SS, but the
-  full route that followed gave -166.0 ps (220 endpoints): the core reset reaches the flush engine through a
-  repair buffer (BUFx2, `wire27207`) that drives 165 um of wire with 301 ps of slew, whose load also carries the
-  worst slew pin (0.451 ns at SS). Hold misses on the fragment inputs (-30.3 ps at FF, 952 endpoints), and 33
-  clock pins exceed 60 ps of slew at TT (119.3 ps at `u_counters.event_q[1]`, cause not studied). The fourth
-  pass's worst setup, the fan-out of `flush_ready` to the 512 `flush_data` enables, is not the worst here;
-  whether it still misses was not read (the flush registers span 86 x 120 um around the `flush_ready` pin). The far pclk buffers of the clock tree stage
-  are in this build; which clocks the 33 slew pins belong to was not read.
+- The slice's layout meets every limit in its sign-off (setup +4.3 ps at SS, hold +10.0 ps at FF, port
+  registers within 21.7 ps of the mean, clock slew 38.1 ps at TT), and the third whole build repeated the
+  second build's slice exactly. Its post-route repair still times the nets that it changes without wire,
+  because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair now estimates
+  them, and the slice keeps its signed-off rounds until its next rebuild (runs/top_repair_estimate.rst).
+- The top of the third build ends in SIGNOFF FAIL with 26 checks passing. Its post-route repair now estimates
+  the nets that it changes, at the slice's wire scale, which mended the 165 um reset wire of the second build
+  (setup -166.0 to -36.6 ps at SS) and every data slew pin. Open: setup on the fragment inputs (-36.6 ps) and on
+  the `flush_ready` fan-out to the 512 `flush_data` enables (-25.3 ps, mostly wire around the buffer that drives
+  27 enable gates, on cells already SLVT), hold on 1,064 fragment inputs (-24.7 ps at FF), and 12 clock pins
+  at up to 135.7 ps of slew at TT on a leaf that reaches counter registers 75 to 94 um from its buffer. Those
+  counters are port registers (reached from `flush_ready`), so the repair's clock slew step leaves them on the
+  leaf rather than move them off the mean. `electrical` failed only because its pending row matched no miss
+  any more; the row was taken out after the run.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
-  capture register, with no common-path credit (the plan's *Clock tree*). Delay cells at the capture registers
-  share the window input by input, but 260 inputs are still short by up to 9 ps. Trials of a clock trunk at
-  the clock-tree stage (runs/top_clock_trunk.rst) showed that the slice feed bounds the top's latency at about
-  580 ps there, not the planned 450; a trunk with four taps closed every window at that stage but needed 2,905
-  hold buffers, and no trial is in the flow.
+  capture register, with no common-path credit (the plan's *Clock tree*). The capture registers also hang at
+  the west end of the tree behind wire that does not scale with the corner, about 12 ps before the mean at SS
+  and 16 ps after it at FF, so a delay cell, which costs about twice at SS what it gives at FF, cannot pay for
+  hold. A BUFx4 at each fragment pin made the clock tree stage worse and was dropped. Trials of a clock trunk
+  (runs/top_clock_trunk.rst) showed that the slice feed bounds the top's latency at about 580 ps at the clock
+  tree stage; a trunk with four taps closed every window there but needed 2,905 hold buffers, and no trial is
+  in the flow.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
   frozen one, over twice the plan's estimate. Its layout stage on the routed slice (`make eco-slice`,
@@ -109,13 +110,10 @@ Open:
   (runs/handoff_views.rst); it has been tried only on files from two different builds, and the ECO build
   cannot be handed off until its stages write their views. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
-- `make signoff` has been started twice from an empty build (runs/make_signoff.rst). The top's clock tree,
-  global route and detailed route now run beside the slice's routing, on timing models of the slice's clock
-  tree stage, and the slice reached its views in 1 hour 28 to 40 minutes on this machine. Both runs stopped at
-  the top's post-route repair, whose incremental route kept stopping on pin access (DRT-1231) at new pins of
-  unchanged cells. After three such attempts the flow now routes every signal net again on the guides that the
-  database keeps (no marker on the first build's top, run outside make); this has not yet run inside
-  `make signoff`. So no single `make signoff` has yet ended in one piece, and its time is not measured.
+- `make signoff` ran whole once, from an empty build, in 2 hours 51 minutes on this machine (15 cores, three
+  make jobs). The top's post-route repair now routes every signal net again at once, since each of its
+  incremental routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not found. The
+  run's checkout was moved once, before the only stage that reads the changed file (runs/make_signoff.rst).
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
@@ -124,8 +122,8 @@ Open:
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
-- `make flat-timing` lists negative slack but exits 0 unless a run fails, so `make signoff` counts it as
-  passing while the flat timing misses.
+- `make flat-timing` now fails on negative slack, and failed so in the third build. It takes the mean clock
+  arrival over the slices' registers too, so its fragment setup is worse than the top's sign-off.
 
 ## Tools
 
