@@ -96,3 +96,17 @@ Not checked
   ``write_timing_model`` carries the SDC's derates into the arcs was not established.
 - The abstract's blockages cover the M9 supply pins. OpenROAD reaches pins through such blockages, as the top
   does on the slice's abstract. Another router was not tried.
+
+Hand-off of the third whole build
+---------------------------------
+
+``make handoff`` ran on the third whole build's folder after its ``make signoff`` (checkout at commit
+``4f0fa5c``, whose only uncommitted changes were the run's own ``runs/signoff.csv`` and layout picture). It
+wrote the top's three timing models and its abstract (one session a corner) and collected both levels in
+3 minutes 13 seconds::
+
+    INFO  handoff      build/handoff/manifest.txt: 23 files, commit 4f0fa5cfc1720078f883be307bc4b7b4ef890c0b with uncommitted changes
+    PASS  handoff      23 files present, not empty and as hashed, build frozen, commit 4f0fa5cfc1720078f883be307bc4b7b4ef890c0b with uncommitted changes
+
+Every view in this folder comes from one build. The SPEF of each level is the flow's single extraction, not
+one for each corner, and the ECO build has no views yet.

@@ -107,8 +107,9 @@ Open:
   through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
   in its second, and its equivalence run is incomplete. No ECO layout or
   ECO sign-off exists. `make handoff` collects the frozen design's views with a manifest and its check
-  (runs/handoff_views.rst); it has been tried only on files from two different builds, and the ECO build
-  cannot be handed off until its stages write their views. The tie run stands as a second bench, since the design's bench holds the most runs
+  (runs/handoff_views.rst); it ran on the third whole build, so every view there is from one build, but it
+  gives one SPEF a level rather than one a corner, and the ECO build cannot be handed off until its stages
+  write their views. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
 - `make signoff` ran whole once, from an empty build, in 2 hours 51 minutes on this machine (15 cores, three
   make jobs). The top's post-route repair now routes every signal net again at once, since each of its
