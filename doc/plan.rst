@@ -600,7 +600,8 @@ Build schedule
 
 ``make signoff`` builds both levels from the RTL and signs them off in one run, with three make jobs at once.
 Each OpenROAD session is pinned to a thread count, which the stage's content stamp includes, so that a stage
-repeats exactly:
+repeats exactly. The slice has so far; the top's placement stage gave a legalized HPWL 1.4 um apart in the
+second and third whole builds from floorplans with the same cells, nets and locations, for a cause not found:
 
 ==============================================  =======  =====================================================
 Stages                                          Threads  Runs beside

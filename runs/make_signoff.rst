@@ -246,7 +246,10 @@ read is that of ``4f0fa5c``.
 The slice repeated the second build: the same routed wire length (488,864 um), the same final figures and the
 same sign-off, ``SIGNOFF PASS wvac_slice: 28 passed`` with setup +4.3 ps and hold +10.0 ps. It reached its
 views 1 hour 37 minutes after the start. The top's placement differed slightly from the second build's
-(HPWL 840,882.8 against 840,884.2 um), so the top's layout is not that of the second build.
+(legalized HPWL 840,882.8 against 840,884.2 um, 5,404 cells mirrored against 5,405), so the top's layout is not
+that of the second build. Its floorplan databases hold the same cells, nets and locations and its global
+placement logs are the same line for line; the first difference is in the placement stage's legalization.
+The cause was not found.
 
 Wall time of the longest sessions, from ``scripts/stage_times.py`` (peak memory in GB):
 
