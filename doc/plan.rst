@@ -663,7 +663,9 @@ unless they are port registers, which the port skew limit holds near the mean. S
 long pclk wire once clocked a register 86 ps later at FF, because the long wire then ended on the repeater's
 input, and cost its scan hop 79 ps of hold while the repair still timed new nets without wire
 (runs/top_fourth_pass.rst). On the second whole build's routed top every such far group was port registers,
-so the step placed none (runs/top_repair_estimate.rst).
+so the step placed none. Far port registers therefore move instead to an ungated leaf within 40 um whose
+registers arrive nearest the mean at SS, which took the top's clock pins over 60 ps at TT from 12 to 1 in a
+trial on the third build's routed top (runs/top_repair_estimate.rst).
 
 A repair's incremental route can stop on a pin without an access point (DRT-1231) of an unchanged cell.
 On the slice, the net at that pin then loses its wires and the route runs again, three times at most. Each

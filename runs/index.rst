@@ -85,6 +85,7 @@ fragment port buffers BUFx4    top    clock tree     +12.8     --        -86.0 F
 threshold trim                 top    final          -26.0     -918      --         --        --   --          top_repair_estimate.rst
 make signoff 4f0fa5c           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
 make signoff 4f0fa5c           top    sign-off       -36.6     -1,088    -24.7 FF   0         0    7,344       make_signoff.rst
+far port registers moved       top    final          -36.8     -956      -24.4 FF   0         0    --          top_repair_estimate.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

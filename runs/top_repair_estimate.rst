@@ -88,6 +88,35 @@ One branch repeater was placed (``net17841``, for one leaf buffer with a slow ed
 routed top, 54 clock pins were over 60 ps at SS (worst 136.9 ps, ``event_q[1]``), against 33 at TT in the
 second build's sign-off, which read TT only.
 
+Far port registers moved to a nearby leaf
+-----------------------------------------
+
+On the third whole build's top, ``u_counters.event_q[1]`` arrived 33 ps after the mean at SS (751 against
+718 ps), so a repeater's delay would have taken it past the port skew limit of 44.5 ps. The round now can
+move far port registers of a wide leaf to another ungated leaf within 40 um (every input load a register
+clock pin, only buffers up to the clock pin), the one whose registers arrive nearest the mean at SS. This ran
+outside make on the third build's routed top (``5_route.odb``), with the repair, full route (7 threads) and
+final stage of the flow::
+
+    [INFO FLW-0142] clock net clknet_leaf_12_clk_regs: 4 far port registers moved to clknet_leaf_23_clk_regs, whose registers arrive 20.5 ps from the mean at SS
+    [INFO FLW-0142] clock net clknet_leaf_10_clk_regs: 4 far port registers moved to clknet_leaf_11_clk_regs, whose registers arrive 3.7 ps from the mean at SS
+
+Timing sessions on the flow's final database and extraction, one corner each, with the functional SDC. The
+same session on the third build's final top gave exactly its sign-off's clock slew figure:
+
+====================================  ==================  ==================
+figure                                third build         trial
+====================================  ==================  ==================
+clock pins over 60 ps at TT           12, worst 135.7 ps  1, worst 68.8 ps
+``event_q[1]`` clock at SS            751 ps (mean 718)   727 ps (mean 719)
+setup at SS                           -36.6 ps            -36.8 ps
+hold at FF                            -24.7 ps            -24.4 ps
+data slew pins over 320 ps at SS      0                   0
+====================================  ==================  ==================
+
+The step is in the top's flow from the commit that adds this record, but no ``make signoff`` has run with it,
+and the trial was not signed off. The last pin (``drain_done``, 68.8 ps at TT, 86.2 ps at SS) was not studied.
+
 Fragment input hold
 -------------------
 

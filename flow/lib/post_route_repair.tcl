@@ -255,6 +255,103 @@ proc insert_clock_repeater {net loads x y} {
   incr repeater_index
 }
 
+# FAR PORT REGISTERS
+# Far port registers on a wide leaf can instead move to a nearby ungated leaf whose registers arrive
+# near the mean at SS, within the block's reach, so that their wire shortens without a repeater's delay.
+proc ungated_leaf {net} {
+  global clock_nets design
+  set port_nets [lmap port [all_clocks] {[$design findBTerm [get_full_name [lindex [get_property $port sources] 0]]] getNet}]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[lsearch -exact $port_nets $net] >= 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc register_arrival {net corner} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0] rise]
+      if {[dict exists $arrivals clk $corner]} {
+        set total [expr {$total + [sta::time_sta_ui [dict get $arrivals clk $corner]]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+proc move_far_port_loads {net far_x far_y} {
+  global clock_nets clock_changes leaf_limit dbu repair_clock_slew_port_move
+  if {![ungated_leaf $net]} {
+    return 0
+  }
+  set group {}
+  foreach iterm [$net getITerms] {
+    lassign [sink_point $iterm] x y
+    if {[$iterm isInputSignal] && [is_register_clock $iterm] && abs($x - $far_x) + abs($y - $far_y) <= $leaf_limit / 2} {
+      lappend group $iterm
+    }
+  }
+  if {$group eq ""} {
+    return 0
+  }
+  lassign [group_center $group] center_x center_y
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk SS]
+  set best ""
+  set best_miss 1e30
+  foreach candidate $clock_nets {
+    if {$candidate eq $net || [$candidate getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [sink_point [$candidate getFirstOutput]] x y
+    if {abs($x - $center_x) + abs($y - $center_y) > $repair_clock_slew_port_move * $dbu} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && ![is_register_clock $iterm]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set arrival [register_arrival $candidate SS]
+    if {$arrival eq "" || ![ungated_leaf $candidate]} {
+      continue
+    }
+    if {abs($arrival - $mean) < $best_miss} {
+      set best $candidate
+      set best_miss [expr {abs($arrival - $mean)}]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  lappend clock_changes $net $best
+  utl::info FLW 142 [format "clock net %s: %d far port registers moved to %s, whose registers arrive %.1f ps from the mean at SS" \
+    [$net getName] [llength $group] [$best getName] $best_miss]
+  return 1
+}
+
 if {[info exists repair_clock_slew]} {
   set slow_loads [dict create]
   set far_loads [dict create]
@@ -328,6 +425,9 @@ if {[info exists repair_clock_slew]} {
       }
     }
     if {$group eq ""} {
+      if {[info exists repair_clock_slew_port_move] && [move_far_port_loads $net $far_x $far_y]} {
+        continue
+      }
       utl::warn FLW 139 [format "clock net %s: its far slow loads are port registers, left on the leaf" $name]
       continue
     }

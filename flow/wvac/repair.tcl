@@ -25,3 +25,9 @@ set repair_clock_slew 64
 set repair_clock_slew_input 85
 set repair_clock_slew_far_loads 1
 set repair_clock_repeater BUFx12_ASAP7_75t_R
+
+# Far loads of a wide leaf that are port registers move instead to an ungated leaf within 40 um whose
+# registers arrive nearest the mean at SS. The counters on clkbuf_leaf_10_clk_regs arrived 33 ps after
+# the mean at SS in the third whole build, so a repeater's delay would have taken them past the port
+# skew limit of 44.5 ps.
+set repair_clock_slew_port_move 40

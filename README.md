@@ -86,8 +86,10 @@ Open:
   the `flush_ready` fan-out to the 512 `flush_data` enables (-25.3 ps, mostly wire around the buffer that drives
   27 enable gates, on cells already SLVT), hold on 1,064 fragment inputs (-24.7 ps at FF), and 12 clock pins
   at up to 135.7 ps of slew at TT on a leaf that reaches counter registers 75 to 94 um from its buffer. Those
-  counters are port registers (reached from `flush_ready`), so the repair's clock slew step leaves them on the
-  leaf rather than move them off the mean. `electrical` failed only because its pending row matched no miss
+  counters are port registers (reached from `flush_ready`), so a repeater would move them off the mean. The
+  flow now moves such far port registers to a nearby leaf that arrives near the mean, which left 1 pin over
+  60 ps (68.8 ps) in a trial on this build's routed top, outside `make signoff` and not signed off
+  (runs/top_repair_estimate.rst). `electrical` failed only because its pending row matched no miss
   any more; the row was taken out after the run.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*). The capture registers also hang at
