@@ -291,6 +291,30 @@ no reserve, so a layer adjustment of 0 may cost the detailed route what it saved
 was not tested. At 80% of the second pass the count had fallen to 76,897, and the route was stopped there, so
 whether it converges is not known, and fill, extraction and the timing after routing were not reached.
 
+ECO on the third whole build's slice
+------------------------------------
+
+``make eco-slice`` was run on the third whole build's routed slice (the signed-off layout of
+runs/make_signoff.rst) at 8 threads (``ECO_THREADS=8``), outside ``make signoff``. The edit, repair and global
+route repeated the earlier figures closely::
+
+    [INFO FLW-0177] 12041 cells added, 3643 removed, 1036 pins reconnected, 3643 empty nets removed
+    [INFO FLW-0192] global route 1: overflow 1584
+    [INFO FLW-0194] 2369 unchanged nets through 933 overflowing gcells lost their wires
+    [INFO FLW-0192] global route 2: overflow 0
+
+After the repair, on placement estimates, the merge group read -44.9 ps and the bank loop -31.0 ps of setup
+at SS, against the 60 ps kept for this change. The detailed route's first attempt took 14 minutes for its
+first pass and 11 for its second (11.8 GB), and stopped in its third on pin access::
+
+    [INFO DRT-0199]   Number of violations = 121748.
+    [INFO DRT-0199]   Number of violations = 67481.
+    [ERROR DRT-1231] Pin merged_word\[625\]$_DFF_P_/SI does not have access point
+
+The stage's second attempt, with that net's wires taken off, was still running when this record was
+written. The ECO route has the same pin-access stop as the post-route repairs, and a full route on the kept
+guides (as after those repairs) was not tried on it.
+
 Run times
 ---------
 

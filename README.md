@@ -107,7 +107,8 @@ Open:
   ps against the 60 ps kept. The stage now has a repair round (merge -72.2 ps, bank loop -30.7 ps on
   placement estimates) and a global route that ends with no overflow after rerouting the unchanged nets
   through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
-  in its second, and its equivalence run is incomplete. No ECO layout or
+  in its second, and its equivalence run is incomplete. On the third build's signed-off slice it stopped on pin
+  access (DRT-1231) in its third pass, with 67,481 violations after the second. No ECO layout or
   ECO sign-off exists. `make handoff` collects the frozen design's views with a manifest and its check
   (runs/handoff_views.rst); it ran on the third whole build, so every view there is from one build, but it
   gives one SPEF a level rather than one a corner, and the ECO build cannot be handed off until its stages
