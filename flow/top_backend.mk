@@ -42,7 +42,7 @@ $(TOP_DIR)/slice_abstract.ok: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_VIEWS
 
 # CLOCK TREE
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
-    flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/clock_leaves.tcl \
+    flow/wvac/clock_balance.tcl flow/wvac/clock_branches.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/clock_leaves.tcl \
     flow/lib/clock_far_registers.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl FORCE
 	$(top_backend_stamp)

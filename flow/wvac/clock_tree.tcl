@@ -47,6 +47,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 source flow/lib/clock_far_registers.tcl
 buffer_far_registers pclk $far_register_reach $far_register_buffer
 
+# WIDE BRANCHES
+# The capture registers' leaves hung on one branch net of about 100 um, whose wire delay left them
+# about 12 ps before the mean at SS and 16 ps after it at FF in the routed layout, so wide branches
+# are split.
+source flow/wvac/clock_branches.tcl
+split_wide_branches clk $clock_branch_diameter
+
 # SLICE CLOCK FEED
 # The feed is built by hand: a root buffer beside the clk port, a buffer for each pair in the spine
 # between its two slices' clock pins, and a leaf buffer beside each pin. The tree builder could not

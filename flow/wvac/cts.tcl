@@ -10,6 +10,8 @@ set sink_cluster_diameter 50
 set clock_max_wire_length 100
 set far_register_reach 60
 set far_register_buffer BUFx8_ASAP7_75t_R
+# Branch nets that drive leaf buffers are split where their loads spread wider than this (um).
+set clock_branch_diameter 40
 
 # CLOCK GATE CLONES
 # Each clock gate is split by location into ICGx4 clones of at most 32 registers, as in the slice.

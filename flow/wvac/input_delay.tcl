@@ -3,9 +3,12 @@
 # beside their pins, and the 5% derate acts on the whole clock latency of both the reference and the
 # capture register, so at FF every input misses hold by some 35 ps without added delay. Each capture
 # register gets delay cells at its D pin until its hold at FF reaches the target, as long as its setup
-# at SS keeps the reserve. An HB2 adds about 20 ps at FF and 41 ps at SS, an HB1 about 12 and 23.
-set input_delay_cell HB2xp67_ASAP7_75t_R
-set input_delay_small_cell HB1xp67_ASAP7_75t_R
+# at SS keeps the reserve. The window between setup at SS and hold at FF is what a delay cell spends,
+# so the cells are the SLVT ones, whose delay changes least with the corner: an HB3 SLVT adds about
+# 20 to 25 ps at FF for 33 to 42 ps at SS (the RVT HB2 took about 41 ps at SS for 20 ps at FF), an HB1
+# SLVT about 10 to 13 ps for 16 to 23 ps (Liberty tables at 10 to 20 ps input slew and 0.4 to 1.4 fF).
+set input_delay_cell HB3xp67_ASAP7_75t_SL
+set input_delay_small_cell HB1xp67_ASAP7_75t_SL
 set input_hold_target 20.0
 set input_setup_reserve 15.0
 set input_delay_passes 5
@@ -38,8 +41,8 @@ proc add_input_delays {report} {
     }
     foreach item $pins {
       lassign $item pin hold
-      set cell [expr {$input_hold_target - $hold <= 12.0 ? $input_delay_small_cell : $input_delay_cell}]
-      set cost [expr {$cell eq $input_delay_cell ? 45.0 : 25.0}]
+      set cell [expr {$input_hold_target - $hold <= 11.0 ? $input_delay_small_cell : $input_delay_cell}]
+      set cost [expr {$cell eq $input_delay_cell ? 42.0 : 20.0}]
       if {[endpoint_slack $pin max SS] < $input_setup_reserve + $cost} {
         incr blocked
         continue

@@ -264,13 +264,24 @@ if {$step eq "global_route"} {
 }
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on an unchanged net whose old wire meets a pin just inside a
-# routing window that holds none of the pin's access points. Such nets lose their wires as well, and
-# the route is run again in a new session: the session ends with code 3 and lists them in
-# eco_reroute.txt.
+# The incremental route of the changed nets began at 121,748 violations, the size of a whole route,
+# and stopped with DRT-1231 in its third pass on an unchanged net whose old wire met a pin just inside
+# a routing window that held none of the pin's access points (runs/eco_layout.rst), as the top's
+# incremental repair routes did. Every signal net therefore loses its wires and is routed again on
+# the guides of the ECO's global route, as after the top's post-route repair; the clock nets keep
+# their wires, so the clock tree stays as signed off. Should the router still stop on pin access,
+# the nets named are listed in eco_reroute.txt and the session ends with code 3 for another attempt.
 if {$step eq "route"} {
   read_db $block_dir/6_4_global_route.odb
   set design [ord::get_db_block]
+  set unwired 0
+  foreach net [$design getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  utl::info FLW 145 "$unwired signal nets lost their wires for a full route"
   set reroute_file $block_dir/reports/eco_reroute.txt
   if {[file exists $reroute_file]} {
     set names [split [string trim [exec cat $reroute_file]] "\n"]
