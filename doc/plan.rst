@@ -538,16 +538,27 @@ other registers against the mean       within 60 ps, mended by hold repair
 A lower latency needs a clock entry nearer the slices or faster wire for the feed. The flow still uses the
 tree builder from the pin.
 
-Each fragment capture register whose hold at FF misses 20 ps gets delay cells at its D pin, an HB2 (about
-20 ps at FF and 41 ps at SS) or, for the last 12 ps, an HB1 (about 12 and 23 ps), while its setup at SS keeps
-15 ps. The window is so shared out input by input, where hold repair alone stopped with the fragment inputs
-failing.
+Each fragment capture register whose hold at FF misses 20 ps gets delay cells at its D pin, an SLVT HB3 (about
+20 to 25 ps at FF for 33 to 42 ps at SS) or, for the last 11 ps, an SLVT HB1 (about 10 to 13 and 16 to 23 ps),
+while its setup at SS keeps 15 ps. The window is so shared out input by input, where hold repair alone stopped
+with the fragment inputs failing. The SLVT cells replace the RVT HB2 and HB1 (about 41 ps at SS for 20 ps at
+FF), because what a delay cell spends is the window between setup at SS and hold at FF, and the SLVT delay
+changes least with the corner.
 
 In the second whole build this still left 949 inputs short at FF, with a median of 15 ps of setup at SS,
 and a delay cell costs about twice at SS what it gives at FF. The capture registers hang at the west end of
 the tree behind trunk repeaters and a leaf whose wire delays do not scale with the corner, so they are
 clocked about 12 ps before the mean at SS and about 16 ps after it at FF, and both checks lose. The window
 needs a capture tree that scales with the corner as the mean does (runs/top_repair_estimate.rst).
+
+The capture leaves all hung on one branch net of the builder's, about 55 by 50 um with 13 loads, whose wire
+took about 27 ps of each leaf stage at every corner. The top's clock-tree stage therefore splits every net of
+the ungated clk tree that drives a leaf buffer and spreads wider than 40 um: the group of loads nearest the
+driver stays, and each other group gets a clone of the driver, fed from the driver's input net and placed
+halfway between that net's driver and the group, so the number of stages stays. From the third build's
+placement this took the capture registers' offset at SS less 1.9 times their offset at FF from a median of
+-11.2 to -4.5 ps at the clock-tree stage, and with the SLVT delay cells the fragment inputs' hold at FF from
+-25.4 to -15.1 ps at the global route, at the same setup (runs/top_branch_split.rst).
 
 Sizing
 ======

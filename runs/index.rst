@@ -86,6 +86,10 @@ threshold trim                 top    final          -26.0     -918      --     
 make signoff 4f0fa5c           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
 make signoff 4f0fa5c           top    sign-off       -36.6     -1,088    -24.7 FF   0         0    7,344       make_signoff.rst
 far port registers moved       top    final          -36.8     -956      -24.4 FF   0         0    --          top_repair_estimate.rst
+branch split                   top    clock tree     -5.1      -6.6      -1.9 FF    --        --   --          top_branch_split.rst
+branch split                   top    global route   -23.8     -495      -15.5 FF   0         --   --          top_branch_split.rst
+branch split, SLVT delays      top    clock tree     -1.8      -7.9      -1.3 FF    --        --   --          top_branch_split.rst
+branch split, SLVT delays      top    global route   -28.2     -1,472    -15.1 FF   0         --   --          top_branch_split.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
