@@ -311,9 +311,26 @@ first pass and 11 for its second (11.8 GB), and stopped in its third on pin acce
     [INFO DRT-0199]   Number of violations = 67481.
     [ERROR DRT-1231] Pin merged_word\[625\]$_DFF_P_/SI does not have access point
 
-The stage's second attempt, with that net's wires taken off, was still running when this record was
-written. The ECO route has the same pin-access stop as the post-route repairs, and a full route on the kept
-guides (as after those repairs) was not tried on it.
+The stage's second attempt, with that net's wires taken off, was stopped by hand before it ended.
+
+Full route of the ECO's signal nets
+-----------------------------------
+
+The route step now takes the wires off every signal net and routes them again on the guides of the ECO's
+global route, clock nets kept, as after the top's post-route repair. It was run by hand on the same
+``6_4_global_route.odb`` (the route step's command from ``make -n``, at 8 threads)::
+
+    [INFO FLW-0145] 43884 signal nets lost their wires for a full route
+    [INFO DRT-0199]   Number of violations = 102417.
+    [INFO DRT-0199]   Number of violations = 57143.
+
+The frozen slice's own full route went from 17,798 violations after its first pass to 3,645 after the second
+and to 0 after the fifth. The ECO's full route took about 11 minutes a pass and lost 44% in its second, so it
+was stopped in its third pass, 25 minutes in, to leave the cores to the fourth whole ``make signoff``. Neither
+form of the route has converged: the violations come from the edit itself, 8,416 more cells in the rows kept
+near the merge tree and the banks, whose global route needed 2,369 unchanged nets taken up to reach overflow 0.
+The cause within those rows (pin access or routing tracks) was not read, since no DRC report was written
+before the stop.
 
 Run times
 ---------
