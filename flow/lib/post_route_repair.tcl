@@ -553,6 +553,32 @@ if {$headroom_endpoints ne ""} {
   unset_path_exceptions -to $headroom_endpoints
   source flow/$block/groups.tcl
 }
+
+# DELAY CELLS TAKEN FOR BUFFERS
+# Once the top's fragment inputs had SLVT HB3 delay cells, the setup repair turned 12 buffers on the
+# flush_ready fan-out into HB3 SLVT cells, which the dont-use list excludes (one took 102.5 ps at SS
+# on 11 fF), and the top missed setup by 108.9 ps on that fan-out. Where a block names its delay cells
+# (repair_delay_cells, instance name patterns), every other HB cell goes back to a buffer of its
+# threshold voltage and at least its drive, before the hold repair.
+if {[info exists repair_delay_cells]} {
+  set restored 0
+  foreach inst [$design getInsts] {
+    if {![regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+      continue
+    }
+    set kept 0
+    foreach pattern $repair_delay_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      replace_cell [$inst getName] BUFx[expr {max($size, 2)}]_ASAP7_75t_$vt
+      incr restored
+    }
+  }
+  utl::info FLW 146 "$restored delay cells that the setup repair had taken for buffers made buffers again"
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -verbose
 
 # HOLD LEFT OVER

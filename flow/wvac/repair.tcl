@@ -31,3 +31,7 @@ set repair_clock_repeater BUFx12_ASAP7_75t_R
 # the mean at SS in the third whole build, so a repeater's delay would have taken them past the port
 # skew limit of 44.5 ps.
 set repair_clock_slew_port_move 40
+
+# The fragment inputs' delay cells are the only HB cells meant to stay; the setup repair took HB3
+# SLVT cells for buffers on the flush_ready fan-out once they were in the design.
+set repair_delay_cells {input_delay_*}
