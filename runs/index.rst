@@ -90,6 +90,8 @@ branch split                   top    clock tree     -5.1      -6.6      -1.9 FF
 branch split                   top    global route   -23.8     -495      -15.5 FF   0         --   --          top_branch_split.rst
 branch split, SLVT delays      top    clock tree     -1.8      -7.9      -1.3 FF    --        --   --          top_branch_split.rst
 branch split, SLVT delays      top    global route   -28.2     -1,472    -15.1 FF   0         --   --          top_branch_split.rst
+branch split, SLVT delays      top    final          -108.9    -11,602   -18.2 FF   0         0    --          top_branch_split.rst
+HB cells back to buffers       top    final          -35.1     -3,906    -18.4 FF   0         0    --          top_branch_split.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

@@ -74,5 +74,41 @@ endpoints were not read at the global route (a placement-parasitics session show
 first, with +12.3 ps), and the post-route repair works on it. The tree at the clock-tree stage needed four times
 the hold buffers, and the global route's repair far fewer.
 
-Both changes went into the fourth whole ``make signoff`` (runs/make_signoff.rst); the routed outcome is recorded
-there.
+Both changes went into the fourth whole ``make signoff`` (runs/make_signoff.rst), started at commit ``9ecfb56``.
+
+Routed trial and delay cells taken for buffers
+----------------------------------------------
+
+The trial with both changes was carried on by hand through the detailed route, the post-route repair, the full
+route and the final stage (each stage's command from ``make -n``, at 8 threads). Own timing sessions on its final
+database and SPEF, one per corner, with the functional SDC, gave:
+
+=============================  ==============================  ==============================
+Figure                         first final                     repair with FLW 146
+=============================  ==============================  ==============================
+setup at SS (WNS / TNS)        -108.9 / -11,602.1 ps           -35.1 / -3,905.6 ps
+worst setup endpoint           flush_data[282]                 flush_data[333]
+hold at FF (WNS / TNS)         -18.2 / -569.1 ps               -18.4 / -657.7 ps
+hold at TT (WNS / TNS)         -11.3 / -58.7 ps                -11.2 / -56.6 ps
+clock pins over 60 ps at TT    1 (drain_done, 75.0 ps)         1 (drain_done, 80.9 ps)
+=============================  ==============================  ==============================
+
+(The third build's sign-off: setup -36.6 ps, hold -24.7 ps at FF, 12 clock pins over 60 ps at TT.) In the first
+final, the flush_ready fan-out to the flush_data registers ran through two HB3 SLVT cells that were neither
+fragment delay cells nor in the tree-stage or global-route databases::
+
+     2    2.6   41.2   62.6 1357.0 v rebuffer27556/Y (HB3xp67_ASAP7_75t_SL)
+     1   11.1  141.7  102.5 1554.9 v place11852/Y (HB3xp67_ASAP7_75t_SL)
+
+The post-route repair's setup repair (move sequence VTSwapSpeed, SizeUpMove, SwapPinsMove, BufferMove,
+CloneMove, SplitLoadMove) had turned 12 buffers into HB3 SLVT cells, although the dont-use list
+(``*xp*_ASAP7*``) excludes them; the third build, whose delay cells were RVT HB2, had no such cell. Why the
+resizer took a dont-use cell was not found; the cells were in the design as delay cells, and a VT swap
+picks the fastest cell of an equivalent group. The post-route repair now turns every HB cell whose name does not
+match the block's ``repair_delay_cells`` (the top's: ``input_delay_*``) back into a buffer of the same threshold
+voltage and at least its drive (HB3 to BUFx3), after the setup repair and before the hold repair (FLW 146). The
+slice names no delay cells and is unchanged. The repair session rerun on the trial restored 16 cells and read
+-58.3 ps of setup at SS on its estimates, where it had read -138.7 ps.
+
+The fourth whole build's checkout was moved to commit ``8edadf0`` (this guard) before the top's post-route
+repair read the file; runs/make_signoff.rst gives the details.
