@@ -214,29 +214,31 @@ sign-off exists yet. Every bench run and the tie run pass on the ECO's RTL at bo
 Known misses and estimates
 ==========================
 
-The slice is signed off and the top is not, so the block is not signed off. In the third whole build
+The slice is signed off and the top is not, so the block is not signed off. In the fourth whole build
 (record *Whole builds with make signoff*) the slice's run ends in SIGNOFF PASS. The top's ends in SIGNOFF FAIL
-on slack and clocks, and its electrical check failed only on a pending row that no longer matched a miss.
-Every miss is listed in the project's pending list:
+on electrical (four data pins over their slew limit at SS), slack and clocks. Every miss is listed in the
+project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-top setup at SS                              -36.6 ps, 117 endpoints, worst on the fragment inputs, then
-                                             from ``flush_ready`` to the ``flush_data`` enables (-25.3 ps)
-top hold at the fragment inputs              -19.6 ps at SS, -21.5 ps at TT, -24.7 ps at FF (1,064
+top setup at SS                              -49.7 ps, 126 endpoints, worst from ``flush_ready`` to the
+                                             ``flush_data`` enables; fragment inputs -13.9 ps (17)
+top hold at the fragment inputs              -0.1 ps at SS, -9.5 ps at TT, -16.7 ps at FF (167
                                              endpoints), in both modes
-top clock slew                               135.7 ps at TT against 60 ps, 12 of 10,548 clock pins
-flat timing across both levels               setup -62.9 ps at SS, hold -16.3 ps at FF (func) and -76.4 ps
-                                             (shift)
+top clock slew                               92.8 ps at TT against 60 ps, 1 of 10,548 clock pins
+                                             (``drain_done``)
+top data slew                                4 pins at SS, worst 0.358 ns against 0.32 ns
+flat timing across both levels               setup -76.0 ps at SS, hold -13.8 ps at FF (func) and -98.5 ps
+                                             (shift, on the ``apb_prdata`` outputs)
 ===========================================  ==============================================================
 
-Read against the budgets, the setup miss means that the fragment source would have to present its outputs
-about 37 ps earlier than its budget allows, and tile writeback ``flush_ready`` about 26 ps earlier, and the
-hold miss that the fragment source would have to hold its outputs about 25 ps past the mean clock arrival at
+Read against the budgets, the setup miss means that tile writeback would have to present ``flush_ready``
+about 50 ps earlier than its budget allows, and the fragment source its outputs about 14 ps earlier, and the
+hold miss that the fragment source would have to hold its outputs about 17 ps past the mean clock arrival at
 FF, until the block is mended. The fragment inputs' window is set by the 5% derate on the whole clock latency
 with no common-path credit, and by the capture registers' clock offsets from the mean, which have opposite
-signs at SS and FF (record *Estimate of changed nets in the top's post-route repair*).
+signs at SS and FF (record *Wide clock branches and the fragment input window*).
 
 These figures are estimates or were not fully checked:
 

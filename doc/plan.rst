@@ -558,7 +558,10 @@ driver stays, and each other group gets a clone of the driver, fed from the driv
 halfway between that net's driver and the group, so the number of stages stays. From the third build's
 placement this took the capture registers' offset at SS less 1.9 times their offset at FF from a median of
 -11.2 to -4.5 ps at the clock-tree stage, and with the SLVT delay cells the fragment inputs' hold at FF from
--25.4 to -15.1 ps at the global route, at the same setup (runs/top_branch_split.rst).
+-25.4 to -15.1 ps at the global route, at the same setup (runs/top_branch_split.rst). In the fourth whole
+build's sign-off the fragment inputs missed setup at SS by 13.9 ps (17 endpoints, own timing session) and
+hold at FF by 16.7 ps (167 endpoints), against -36.6 and -24.7 ps (1,064) in the third, so the window is not
+yet closed (runs/make_signoff.rst).
 
 Sizing
 ======

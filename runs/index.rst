@@ -92,6 +92,8 @@ branch split, SLVT delays      top    clock tree     -1.8      -7.9      -1.3 FF
 branch split, SLVT delays      top    global route   -28.2     -1,472    -15.1 FF   0         --   --          top_branch_split.rst
 branch split, SLVT delays      top    final          -108.9    -11,602   -18.2 FF   0         0    --          top_branch_split.rst
 HB cells back to buffers       top    final          -35.1     -3,906    -18.4 FF   0         0    --          top_branch_split.rst
+make signoff 9ecfb56           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
+make signoff 9ecfb56           top    sign-off       -49.7     -1,348    -16.7 FF   0         0    7,365       make_signoff.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in

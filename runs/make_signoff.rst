@@ -309,3 +309,76 @@ Flat timing takes the mean clock arrival over the slices' registers too (744.6 p
 
 Not done: the fragment window and the ``flush_ready`` fan-out, the 12 clock slew pins (port registers on a
 wide leaf), and the slice's post-route repair with the estimate of changed nets.
+
+Fourth build (``9ecfb56``, top repair from ``8edadf0``)
+-------------------------------------------------------
+
+The fourth build started from a fresh clone of commit ``9ecfb56`` with an empty build folder and ran
+``make signoff`` to its end in one piece: 2 hours 49 minutes (10,155 s), every step run. It carried the top's
+wide branch split and SLVT fragment delay cells (runs/top_branch_split.rst) and the move of far port
+registers in the top's clock slew step. About 1 hour 38 minutes into the run, before the top's post-route
+repair started, the checkout was moved to commit ``8edadf0``, which turns HB cells that the setup repair
+took for buffers back into buffers where a block names its delay cells (only the top does); the commits
+between change documents and the ECO's route step, which ``make signoff`` does not run. The changed file,
+``flow/lib/post_route_repair.tcl``, is read by the slice's repair too, but the slice's last repair session had
+started 10 minutes before the move and read the earlier file, so the slice was built wholly from ``9ecfb56``
+and the top's post-route repair, full route and final stage from ``8edadf0``. Afterwards ``make
+runs/wvac_route.png`` in that checkout found the slice's repair stamp changed and started the slice's first
+repair round again; it was stopped, and the layout pictures were drawn by the image recipes alone. The
+slice's sign-off and final database were not touched, but the build folder's slice repair database
+(``5_2_repair_placed.odb``) is no longer the one of the run.
+
+The slice repeated the third build exactly: routed wire length 488,299.9 um in the sign-off, setup +4.3 ps,
+hold +10.0 ps, ``SIGNOFF PASS wvac_slice: 28 passed``. The top's clock tree stage placed 2,023 fragment delay
+cells and split 20 branch nets (58 clock nets changed, FLW 143 and 144). The top's post-route repair restored 5 HB
+cells to buffers (FLW 146) and moved the far port registers of two leaves (FLW 142). Wall times of the top's
+sessions: clock tree 7.9 min, global route 24.7 min, detailed route 28.8 min, post-route repair 4.8 min, full
+route 24.5 min (9.4 GB), final stage 4.7 min. The full route ended with no marker. Its sign-off::
+
+    SIGNOFF FAIL wvac (not signed off): 26 passed; failed: electrical; open: slack, clocks; ...
+    fail setup/func/SS: -0.049705 ns (at least 0), flush_ready to flush_data[335]$_DFFE_PP_/D; 126 of 26349 endpoints miss
+    fail hold/func/FF: -0.016747 ns (at least 0), frag_valid to u_input_station.capture_valid$_DFF_P_/D; 167 of 26338 endpoints miss
+    fail slew/func/TT: 92.773 ps (at most 60), drain_done$_SDFF_PN0_/CLK; 1 of 10548 pins over
+    fail slew/func/SS: 4 pins over; worst place15334/A 0.3579 ns (at most 0.32), issue_vector[725]$_DFF_P_/SI 0.3544 ns
+
+=================================  ==================  ==================
+top sign-off                       third build         fourth build
+=================================  ==================  ==================
+setup at SS                        -36.6 ps, 117       -49.7 ps, 126
+fragment inputs' setup at SS       -36.6 ps            -13.9 ps, 17
+hold at FF                         -24.7 ps, 1,064     -16.7 ps, 167
+hold at TT                         -21.5 ps            -9.5 ps, 7
+clock pins over 60 ps at TT        12, worst 135.7     1, worst 92.8
+data pins over slew limit, SS      0, worst 0.312 ns   4, worst 0.358 ns
+port registers from the mean, SS   34.5 ps             43.1 ps (limit 44.5)
+=================================  ==================  ==================
+
+(The fragment inputs' setup in the fourth build is from an own timing session on the final database and
+SPEF, one per corner, with the functional SDC; it read the sign-off's hold at FF exactly.) The fragment
+window gained about 23 ps of setup and 8 ps of hold. The worst setup is now the ``flush_ready`` fan-out: its
+``flush_data`` registers are the port registers furthest from the mean, 43.1 ps early at SS, and its worst
+path carries three BUFx2 hold buffers (34.8, 41.0 and 37.5 ps at SS) on nodes that it shares with short paths
+into the same registers. Port skew, IR 1.24% (VDD) and 1.03% (VSS), levels, DRC on sampled windows, LVS,
+routing, equivalence and the RTL proof passed. signoff/pending was written again after the run.
+
+The project's checks in the same run: ``make scan-shift`` 21 chains passed, ``make targets`` 8 passed (IR
+shares 1.9% VDD and 1.66% VSS of 3%), ``make xcheck`` and ``make latency`` passed. ``make flat-timing``
+failed::
+
+    mode   corner setup_wns_ps setup_tns_ps  failing  hold_wns_ps  hold_tns_ps  failing
+    func   SS            -76.0     -22042.5     1542          0.6          0.0        0
+    shift  SS            196.6          0.0        0        -14.3        -80.6       15
+    func   FF            117.1          0.0        0        -13.8       -208.9       73
+    shift  FF            464.9          0.0        0        -98.5      -3270.0      101
+    flat_timing: 8 negative slack figures and 0 runs with unclocked registers
+
+The flat mean arrival at SS is 729.7 ps against the top's 704.9 (slices 738.7 ps), so the port budgets sit
+later in the flat timing than in the top's sign-off. In shift mode at FF the worst endpoints are the
+``apb_prdata`` outputs (-98.5 ps): the flat timing's shift SDC took ``apb_pready``'s clock pin as the pclk
+reference, 329 ps into the pclk tree in the third build, where the top's sign-off took ``apb_pslverr``'s. The
+script holds ``scan_en`` at the scan flops' SE pins after reading the SDC, while the reference was chosen
+with ``scan_en`` held at its port; whether that is the cause was not checked.
+
+Not done: the ``flush_ready`` fan-out (the hold buffers on shared nodes and the early ``flush_data``
+leaves), the remaining fragment window, the last clock slew pin, the four data slew pins, the flat timing's
+shift reference, and the slice's post-route repair with the estimate of changed nets.

@@ -15,12 +15,12 @@ Run records are in [runs/](runs/).
 ## Targets and results
 
 Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant,
-sign-off, flat timing, scan and layout target figures of both levels come from the third whole `make signoff`
-build, which ran from an empty build folder to its end in 2 hours 51 minutes (runs/make_signoff.rst). It
-started at commit `ef37b1e`, and its checkout was moved to commit `4f0fa5c` before the top's post-route repair,
-the only stage that reads the one changed file, so every file that it read is that of `4f0fa5c`. The slice is
-signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on slack, clock slew and a pending row that no longer
-matches a miss), so the design is not signed off. Every miss is listed in signoff/pending.
+sign-off, flat timing, scan and layout target figures of both levels come from the fourth whole `make signoff`
+build, which ran from an empty build folder to its end in 2 hours 49 minutes (runs/make_signoff.rst). It
+started at commit `9ecfb56`, and its checkout was moved to commit `8edadf0` before the top's post-route repair;
+the slice was built wholly from `9ecfb56` and the top's repair, full route and final stage from `8edadf0`. The
+slice is signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on electrical, slack and clocks), so the
+design is not signed off. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,19 +42,19 @@ matches a miss), so the design is not signed off. Every miss is listed in signof
 | top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.67% of the 3% in all (estimate) | top sign-off, runs/make_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
-| top setup at SS, 889 ps, extracted | no miss | -36.6 ps, 117 endpoints (fragment inputs; `flush_ready` to the `flush_data` enables -25.3 ps) | top sign-off, runs/make_signoff.rst |
-| top hold, extracted | no miss | -24.7 ps at FF, 1,064 endpoints, fragment inputs | top sign-off, runs/make_signoff.rst |
+| top setup at SS, 889 ps, extracted | no miss | -49.7 ps, 126 endpoints (`flush_ready` to the `flush_data` enables; fragment inputs -13.9 ps, 17 endpoints, own timing session) | top sign-off, runs/make_signoff.rst |
+| top hold, extracted | no miss | -16.7 ps at FF (167 endpoints), -9.5 ps at TT (7), -0.1 ps at SS (1), fragment inputs | top sign-off, runs/make_signoff.rst |
 | top global-route overflow | none | 0 | runs/make_signoff.rst |
 | top detailed route | no marker | 0 markers, also after the full route that follows the post-route repair | runs/make_signoff.rst |
-| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 34.5 ps at SS (met); clock slew 135.7 ps at TT on 12 pins | top sign-off, runs/make_signoff.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack and clocks open (in signoff/pending), electrical failed only on its pending row, which matched no miss (no data pin over its slew limit) | `signoff run signoff/wvac.toml --record` in `make signoff`, runs/make_signoff.rst |
-| flat timing across both levels, extracted | no miss | setup -62.9 ps at SS (func, 1,478 endpoints), hold -16.3 ps at FF (func, 761) and -76.4 ps (shift, 593) | `make flat-timing` in `make signoff`, runs/make_signoff.rst |
+| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 43.1 ps at SS (met); clock slew 92.8 ps at TT on 1 pin (`drain_done`) | top sign-off, runs/make_signoff.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack and clocks open, electrical failed on 4 data pins over 0.32 ns at SS (worst 0.358 ns), all in signoff/pending | `signoff run signoff/wvac.toml --record` in `make signoff`, runs/make_signoff.rst |
+| flat timing across both levels, extracted | no miss | setup -76.0 ps at SS (func, 1,542 endpoints), hold -13.8 ps at FF (func, 73), -14.3 ps at SS (shift, 15) and -98.5 ps at FF (shift, 101, `apb_prdata`) | `make flat-timing` in `make signoff`, runs/make_signoff.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
 | channels | at most 10 um | widest 8.2 um (final) | `scripts/check_targets.sh` |
-| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 2.6% of all cells, 2.5% without fill (final) | `make targets` |
+| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 4.6% of all cells, 5.2% without fill (final) | `make targets` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -76,29 +76,26 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 Open:
 
 - The slice's layout meets every limit in its sign-off (setup +4.3 ps at SS, hold +10.0 ps at FF, port
-  registers within 21.7 ps of the mean, clock slew 38.1 ps at TT), and the third whole build repeated the
+  registers within 21.7 ps of the mean, clock slew 38.1 ps at TT), and the third and fourth whole builds repeated the
   second build's slice exactly. Its post-route repair still times the nets that it changes without wire,
   because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair now estimates
   them, and the slice keeps its signed-off rounds until its next rebuild (runs/top_repair_estimate.rst).
-- The top of the third build ends in SIGNOFF FAIL with 26 checks passing. Its post-route repair now estimates
-  the nets that it changes, at the slice's wire scale, which mended the 165 um reset wire of the second build
-  (setup -166.0 to -36.6 ps at SS) and every data slew pin. Open: setup on the fragment inputs (-36.6 ps) and on
-  the `flush_ready` fan-out to the 512 `flush_data` enables (-25.3 ps, mostly wire around the buffer that drives
-  27 enable gates, on cells already SLVT), hold on 1,064 fragment inputs (-24.7 ps at FF), and 12 clock pins
-  at up to 135.7 ps of slew at TT on a leaf that reaches counter registers 75 to 94 um from its buffer. Those
-  counters are port registers (reached from `flush_ready`), so a repeater would move them off the mean. The
-  flow now moves such far port registers to a nearby leaf that arrives near the mean, which left 1 pin over
-  60 ps (68.8 ps) in a trial on this build's routed top, outside `make signoff` and not signed off
-  (runs/top_repair_estimate.rst). `electrical` failed only because its pending row matched no miss
-  any more; the row was taken out after the run.
+- The top of the fourth build ends in SIGNOFF FAIL with 26 checks passing. Its clock tree stage now splits the
+  builder's wide branch nets that drive leaf buffers, and the fragment inputs' delay cells are SLVT HB cells,
+  whose delay changes least with the corner (runs/top_branch_split.rst); the post-route repair turns HB cells
+  that its setup repair took for buffers back into buffers. Against the third build, the fragment inputs'
+  setup at SS went from -36.6 to -13.9 ps and their hold at FF from -24.7 ps (1,064 endpoints) to -16.7 ps
+  (167), and the far port registers' move left one clock pin over 60 ps at TT (92.8 ps, `drain_done`, whose
+  leaf buffer is 86 um away) where there were 12. Open: setup on the `flush_ready` fan-out to the
+  `flush_data` enables (-49.7 ps; those registers are 43.1 ps before the mean at SS, within the 44.5 ps
+  port limit, and the worst path carries three hold buffers that it shares with short paths), the remaining
+  fragment window, that clock pin, and four data pins over 0.32 ns at SS (worst 0.358 ns) whose cause was
+  not read.
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
-  capture register, with no common-path credit (the plan's *Clock tree*). The capture registers also hang at
-  the west end of the tree behind wire that does not scale with the corner, about 12 ps before the mean at SS
-  and 16 ps after it at FF, so a delay cell, which costs about twice at SS what it gives at FF, cannot pay for
-  hold. A BUFx4 at each fragment pin made the clock tree stage worse and was dropped. Trials of a clock trunk
-  (runs/top_clock_trunk.rst) showed that the slice feed bounds the top's latency at about 580 ps at the clock
-  tree stage; a trunk with four taps closed every window there but needed 2,905 hold buffers, and no trial is
-  in the flow.
+  capture register, with no common-path credit (the plan's *Clock tree*), and by the capture registers' offsets
+  from the mean at SS and FF. Trials of a clock trunk (runs/top_clock_trunk.rst) showed that the slice feed
+  bounds the top's latency at about 580 ps at the clock tree stage; a BUFx4 at each fragment pin made the
+  clock tree stage worse and was dropped.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
   frozen one, over twice the plan's estimate. Its layout stage on the routed slice (`make eco-slice`,
@@ -108,16 +105,18 @@ Open:
   placement estimates) and a global route that ends with no overflow after rerouting the unchanged nets
   through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
   in its second, and its equivalence run is incomplete. On the third build's signed-off slice it stopped on pin
-  access (DRT-1231) in its third pass, with 67,481 violations after the second. No ECO layout or
+  access (DRT-1231) in its third pass, with 67,481 violations after the second; the route step now routes
+  every signal net again on the ECO's guides (clock nets kept), which fell from 102,417 to 57,143 violations in
+  two passes, 11 minutes each, and was stopped, so neither form converges on this edit. No ECO layout or
   ECO sign-off exists. `make handoff` collects the frozen design's views with a manifest and its check
   (runs/handoff_views.rst); it ran on the third whole build, so every view there is from one build, but it
   gives one SPEF a level rather than one a corner, and the ECO build cannot be handed off until its stages
   write their views. The tie run stands as a second bench, since the design's bench holds the most runs
   that it may; it does not count at a release until it joins the design's own list.
-- `make signoff` ran whole once, from an empty build, in 2 hours 51 minutes on this machine (15 cores, three
-  make jobs). The top's post-route repair now routes every signal net again at once, since each of its
-  incremental routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not found. The
-  run's checkout was moved once, before the only stage that reads the changed file (runs/make_signoff.rst).
+- `make signoff` ran whole twice, from an empty build, in 2 hours 51 and 2 hours 49 minutes on this machine (15
+  cores, three make jobs). The top's post-route repair now routes every signal net again at once, since each of its
+  incremental routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not found. Each
+  run's checkout was moved once, before the top's stage that reads the changed file (runs/make_signoff.rst).
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
@@ -126,8 +125,14 @@ Open:
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
-- `make flat-timing` now fails on negative slack, and failed so in the third build. It takes the mean clock
-  arrival over the slices' registers too, so its fragment setup is worse than the top's sign-off.
+- `make flat-timing` fails on negative slack, and failed so in the fourth build. It takes the mean clock
+  arrival over the slices' registers too (729.7 ps at SS against the top's 704.9), so its port setup is worse
+  than the top's sign-off. In shift mode it took a pclk reference register 329 ps into the pclk tree where the
+  top's sign-off took another, and its `apb_prdata` outputs miss hold by up to 98.5 ps at FF; the cause was
+  not checked.
+- The top's post-route setup repair took HB cells, which the dont-use list excludes, for buffers once the
+  design held SLVT HB delay cells (12 to 16 cells, one at 102.5 ps on 11 fF); why was not found, and the
+  repair now turns them back (FLW 146).
 
 ## Tools
 
