@@ -107,13 +107,13 @@ slice_spef_of() {
 }
 
 # SESSION
-# session NAME MODE CORNER TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF [READ_ORDER] runs one sta session into $dir.
+# session NAME MODE CORNER TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF [READ_ORDER [SDC]] runs one sta session into $dir.
 session() {
   local name=$1 rc=0
   env FLAT_MODE="$2" FLAT_CORNER="$3" FLAT_IDEAL_CLOCKS=$ideal \
     FLAT_REPORT="$dir/$name.rpt" FLAT_VALUES="$dir/$name.values" FLAT_LIB_DIR="${LIB_DIR:-build/lib}" \
     FLAT_TOP_NETLIST="$4" FLAT_TOP_SPEF="$5" FLAT_SLICE_NETLIST="$6" FLAT_SLICE_SPEF="$7" \
-    FLAT_SLICE_READ_ORDER="${8:-after_top}" \
+    FLAT_SLICE_READ_ORDER="${8:-after_top}" FLAT_SDC="${9:-constraints/wvac_$2.sdc}" \
     /usr/bin/time -f "%e %M" -o "$dir/$name.time" timeout "$limit" \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$dir/$name.log" 2>&1 || rc=$?
   echo $rc > "$dir/$name.rc"
@@ -150,9 +150,12 @@ if ((selftest)); then
   awk -v net="$reset_net" '$1 == "wvac_slice" && $2 == "u_slice0" { inside = 1 }
        inside && /\.clk\(/ { sub(/\.clk\([^)]*\)/, ".clk(" net ")"); inside = 0 }
        { print }' "$top_netlist" > "$dir/top_unclocked_slice.v"
-  awk '/u_slice0:clk( |$)/ { next }
-       /^\*I u_slice0:rst_n / { print; print "*I u_slice0:clk I *D wvac_slice"; joined = 1; next }
-       joined && /^\*END/ { print "999999 u_slice0:rst_n u_slice0:clk 0.0154"; joined = 0 }
+  # A SPEF with a name map names the instance by its number there.
+  slice0=$(awk '/^\*D_NET / { exit } $1 ~ /^\*[0-9]+$/ && $2 == "u_slice0" { print $1; exit }' "$good_top")
+  awk -v inst="${slice0:-u_slice0}" '
+       { for (k = 1; k <= NF; k++) if ($k == inst ":clk") next }
+       $1 == "*I" && $2 == inst ":rst_n" { print; print "*I " inst ":clk I *D wvac_slice"; joined = 1; next }
+       joined && /^\*END/ { print "999999 " inst ":rst_n " inst ":clk 0.0154"; joined = 0 }
        { print }' "$good_top" > "$dir/top_unclocked_slice.spef"
   # Slice 0 loses its clock pin in the netlist only.
   awk '$1 == "wvac_slice" && $2 == "u_slice0" { inside = 1 }
@@ -162,6 +165,10 @@ if ((selftest)); then
   # The bank macros of the slice name a cell that no Liberty has.
   sed 's/^\( *\)fakeregfile_64x64 /\1fakeregfile_64x64_unknown /' "$slice_netlist" > "$dir/slice_unknown_cell.v"
 
+  # The shift SDC no longer holds scan_en, so the flat timing could not hold it at the scan flops.
+  grep -v '^set_case_analysis 1 \[get_ports scan_en\]$' constraints/wvac_shift.sdc > "$dir/shift_free_scan_en.sdc" || true
+
+  cmp -s constraints/wvac_shift.sdc "$dir/shift_free_scan_en.sdc" && fail "constraints/wvac_shift.sdc holds no scan_en"
   cmp -s "$top_netlist" "$dir/top_open_clock.v" && fail "no clock pin of u_slice0 in $top_netlist"
   cmp -s "$slice_netlist" "$dir/slice_unknown_cell.v" && fail "no bank macro in $slice_netlist"
   cmp -s "$good_slice" "$dir/slice_missing_net.spef" && fail "no net could be dropped from $good_slice"
@@ -175,6 +182,8 @@ if ((selftest)); then
   session read_order "$mode" "$corner" "$top_netlist" "$good_top" "$slice_netlist" "$good_slice" first
   session unclocked_slice "$mode" "$corner" "$dir/top_unclocked_slice.v" "$dir/top_unclocked_slice.spef" \
     "$slice_netlist" "$good_slice"
+  session free_scan_en shift "$corner" "$top_netlist" "$good_top" "$slice_netlist" "$good_slice" after_top \
+    "$dir/shift_free_scan_en.sdc"
 
   status=0
   check() {
@@ -192,6 +201,7 @@ if ((selftest)); then
   check open_clock "read_spef gave .* warnings"
   check read_order "nets are partly annotated"
   check unclocked_slice "sections of .* failed"
+  check free_scan_en "the shift SDC does not hold scan_en"
   exit $status
 fi
 

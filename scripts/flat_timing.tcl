@@ -45,7 +45,7 @@ set top_netlist [need_file [setting FLAT_TOP_NETLIST] "top netlist"]
 set top_spef [need_file [setting FLAT_TOP_SPEF] "top SPEF"]
 set slice_netlist [need_file [setting FLAT_SLICE_NETLIST] "slice netlist"]
 set slice_spef [need_file [setting FLAT_SLICE_SPEF] "slice SPEF"]
-set sdc_file [need_file constraints/wvac_$mode.sdc "SDC"]
+set sdc_file [need_file [setting FLAT_SDC] "SDC"]
 need_file /opt/signoff/sdc.tcl "sign-off SDC procedures"
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set regions [concat top $slices]
@@ -235,19 +235,42 @@ progress "read parasitics"
 if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc_file
-
 # The shift SDC holds scan_en at its port, and OpenSTA then passes no clock edge through a clock
 # gate whose test enable is held, which would leave the gated registers untimed. Here scan_en is
-# held at the scan flops' SE pins instead, and the gates' test enables are left free.
+# held at the scan flops' SE pins instead, and the gates' test enables are left free. This is done
+# while the SDC is read, because the SDC takes its port budgets against the mean clock arrival when
+# it is read: held at the port, the mean counted the ungated registers alone, and the fourth whole
+# build's flat shift timing measured the APB outputs against a far APB register (u_apb_regs.busy)
+# that arrives about 150 ps after the APB data registers at FF.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -hierarchical -quiet -filter "direction == input" */SE]
   set scan_enables [lmap pin $scan_enables {expr {[string match SDFH* [get_property [$pin instance] ref_name]] ? $pin : [continue]}}]
   if {$scan_enables eq ""} {
     fail "no scan flop SE pin found for shift mode"
   }
-  set_case_analysis 1 $scan_enables
+  set scan_en_held 0
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    global scan_enables scan_en_held
+    set names [lmap object $objects {get_full_name $object}]
+    if {"scan_en" in $names} {
+      if {$names ne "scan_en" || $value ne "1"} {
+        fail "the shift SDC holds scan_en as '$value' together with '$names'"
+      }
+      sdc_set_case_analysis 1 $scan_enables
+      set scan_en_held 1
+      return
+    }
+    sdc_set_case_analysis $value $objects
+  }
+}
+read_sdc $sdc_file
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename sdc_set_case_analysis set_case_analysis
+  if {!$scan_en_held} {
+    fail "the shift SDC does not hold scan_en"
+  }
   # scan_en is static through the whole shift, as the port's case analysis had it, so the paths that
   # now start at the free port are not timed.
   set_false_path -from [get_ports scan_en]
