@@ -41,7 +41,7 @@ $(TOP_DIR)/slice_abstract.ok: $(SLICE_PLACED_VIEWS)/wvac_slice.lef $(SLICE_VIEWS
 	touch $@
 
 # CLOCK TREE
-$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl \
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_place.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/wvac/clock_tree.tcl flow/wvac/input_delay.tcl flow/wvac/hold_guard.tcl \
     flow/wvac/clock_balance.tcl flow/wvac/clock_branches.tcl flow/wvac/cts.tcl flow/wvac/place.tcl flow/lib/clock_gates.tcl flow/lib/clock_leaves.tcl \
     flow/lib/clock_far_registers.tcl flow/lib/corners.tcl \
     flow/lib/report.tcl FORCE
@@ -52,12 +52,12 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 # ROUTING
 # Global route and repair on its parasitics, judged before the detailed route is started.
 $(TOP_DIR)/stamps/route_global: $(TOP_DIR)/4_cts.odb $(wvac_COMMON) $(TOP_EARLY_VIEWS) flow/lib/global_route_repair.tcl \
-    flow/lib/corners.tcl flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/route.tcl FORCE
+    flow/lib/corners.tcl flow/wvac/clock_balance.tcl flow/wvac/cts.tcl flow/wvac/route.tcl flow/wvac/hold_guard.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/stamps/route_global
 	$(call top_backend_openroad,5_1_global_route,flow/lib/global_route_repair.tcl,$(TOP_EARLY_ENV))
 
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib/route.tcl flow/wvac/route.tcl \
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_global_route.odb $(wvac_COMMON) flow/lib/route.tcl flow/wvac/route.tcl flow/wvac/hold_guard.tcl \
     flow/wvac/detailed_route.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
@@ -69,7 +69,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 # the top's repair that ran to its end stopped on pin access (DRT-1231) at new pins of unchanged
 # cells, five sessions in all, so the top does not try it.
 TOP_REPAIR_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/post_route_repair.tcl flow/lib/clock_leaves.tcl flow/lib/corners.tcl flow/wvac/cts.tcl \
-  flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl flow/lib/full_route.tcl
+  flow/wvac/route.tcl flow/wvac/repair.tcl flow/wvac/clock_balance.tcl flow/lib/full_route.tcl flow/wvac/hold_guard.tcl
 $(TOP_DIR)/stamps/repair: $(TOP_DIR)/5_route.odb $(TOP_REPAIR_INPUTS) FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair

@@ -102,3 +102,90 @@ proc split_wide_branches {clock_port diameter} {
   utl::info FLW 144 "[llength $changed] clock nets changed by the branch split"
   return $changed
 }
+
+# FAR REGISTERS ON LEAVES
+# The tree builder can leave a register far from the rest of its sink cluster: in the fourth whole
+# build drain_done hung 88 um east of its leaf buffer from the clock tree stage on, reached 92.8 ps
+# of clock slew at TT against 60 ps and arrived 67 ps after the mean at SS. The repair after routing
+# keeps port registers on their leaves, and drain_done is one (it is in the flush_ready cone). A
+# register farther than the reach from its leaf buffer is therefore moved here, before the port
+# registers are balanced, to the nearest leaf buffer of the same ungated tree within the reach whose
+# loads are all registers, and where there is none, to a clone of its own leaf buffer.
+proc move_far_leaf_registers {clock_port reach} {
+  set design [ord::get_db_block]
+  set dbu [$design getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set leaves {}
+  foreach net [buffer_tree [[$design findBTerm $clock_port] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![leaf_buffer [$driver getInst]]} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] \
+          || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  set changed {}
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [sink_point $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance $limit
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_net ne $net && $distance <= $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      set name [[$iterm getInst] getName]
+      set from [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$best eq ""} {
+        # A clone of the leaf buffer, fed from the leaf's input net and placed halfway between that
+        # net's driver and the register, keeps the tree's number of stages.
+        set buffer [[$net getFirstOutput] getInst]
+        set input [[$buffer findITerm A] getNet]
+        lassign [[[$input getFirstOutput] getInst] getLocation] feed_x feed_y
+        set clone [odb::dbInst_create $design [$buffer getMaster] "[$buffer getName]_far[llength $changed]"]
+        [$clone findITerm A] connect $input
+        set target [odb::dbNet_create $design "[$net getName]_far[llength $changed]"]
+        $target setSigType CLOCK
+        [$clone findITerm Y] connect $target
+        $clone setLocation [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]
+        $clone setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $target
+        lappend changed $net $input $target
+        incr moved
+        utl::info FLW 149 [format "%s: %.1f um from its leaf buffer on %s, no leaf within %.0f um, on clone %s" $name \
+          $from [$net getName] $reach [$clone getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend changed $net $best
+      incr moved
+      utl::info FLW 154 [format "%s: %.1f um from its leaf buffer on %s, moved to %s at %.1f um" $name $from \
+        [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+  utl::info FLW 155 "$moved registers moved to a nearer leaf or a clone"
+  return [lsort -unique $changed]
+}

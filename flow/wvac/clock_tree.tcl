@@ -50,9 +50,10 @@ buffer_far_registers pclk $far_register_reach $far_register_buffer
 # WIDE BRANCHES
 # The capture registers' leaves hung on one branch net of about 100 um, whose wire delay left them
 # about 12 ps before the mean at SS and 16 ps after it at FF in the routed layout, so wide branches
-# are split.
+# are split, and registers far from their leaf buffer are moved to a nearer one.
 source flow/wvac/clock_branches.tcl
 split_wide_branches clk $clock_branch_diameter
+move_far_leaf_registers clk $far_register_reach
 
 # SLICE CLOCK FEED
 # The feed is built by hand: a root buffer beside the clk port, a buffer for each pair in the spine
@@ -171,8 +172,11 @@ estimate_parasitics -placement
 # The slices take most of the core, so the utilization limit is set above their share.
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -max_utilization $max_utilization -verbose
 estimate_parasitics -placement
+source flow/wvac/hold_guard.tcl
+set guarded [set_hold_guard]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $hold_buffer_percent -verbose
+release_hold_guard $guarded
 
 # DETAILED PLACEMENT
 adopt_region_cells

@@ -3,7 +3,11 @@
 # repair, so the routed top is repaired once more on its extracted parasitics, as the slice is. Its
 # clock leaves are left whole, because the port registers' tree points are balanced by hand.
 set repair_setup_margin 5
-set repair_slew_margin 20
+# The design step keeps a margin below the slew limit for the route that follows. In the fourth
+# whole build the full route after the repair lengthened some unchanged nets by up to half (the scan
+# hop from issue_vector[710], 14.2 to 21.2 fF; the spine net after place14236, 47.0 to 59.4 fF), and
+# four pins ended at up to 0.358 ns against 0.32 ns at SS, so the margin covers that growth.
+set repair_slew_margin 35
 set repair_split_leaves 0
 
 # Nets that the repair changes are estimated from their placement. The slice's signed-off layout

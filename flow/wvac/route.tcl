@@ -14,12 +14,15 @@ set congestion_iterations 10
 # Hold repair at the top's global route stalled at -125.5 ps on the fragment inputs, whose setup is
 # at zero, and ran 47 minutes without progress, so here it stops after 500 iterations. It may add
 # as many buffers as at the clock tree (see cts.tcl).
+source flow/wvac/hold_guard.tcl
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   set fences [lift_fences]
   if {"-hold" in $args} {
     lappend args -max_iterations 500 -max_buffer_percent $::hold_buffer_percent
+    set guarded [set_hold_guard]
     flow_repair_timing {*}$args
+    release_hold_guard $guarded
     repair_slew_after_hold
   } else {
     flow_repair_timing {*}$args
@@ -137,5 +140,23 @@ proc balance_slice_clocks_on_routes {} {
   read_sdc $::sdc_file
   source flow/$::block/groups.tcl
   estimate_parasitics -global_routing
+
+  # The new delay buffers' nets have no route while the balance runs, so it reads them without
+  # wires. In the fourth whole build the feed was left 12.7 ps late at SS by that reading and 33.3 ps
+  # late once routed, and the slices' registers arrived 34 ps after the top's mean at SS in the flat
+  # timing. The pairs and the feed are therefore set once more on the routed estimate where the feed
+  # is off by more than half a delay buffer.
+  if {abs([feed_error]) > 16.0} {
+    utl::info FLW 156 [format "slice feed %.1f ps off its target at SS on the routed estimate, balanced again" [feed_error]]
+    flow_global_route -start_incremental
+    balance_pairs
+    balance_feed [location_of clkbuf_slice_root]
+    adopt_region_cells
+    detailed_placement {*}$::detailed_placement_args
+    flow_global_route -end_incremental
+    read_sdc $::sdc_file
+    source flow/$::block/groups.tcl
+    estimate_parasitics -global_routing
+  }
   report_slice_clocks $block_dir/reports/global_route_slice_clocks.txt
 }
