@@ -94,6 +94,8 @@ branch split, SLVT delays      top    final          -108.9    -11,602   -18.2 F
 HB cells back to buffers       top    final          -35.1     -3,906    -18.4 FF   0         0    --          top_branch_split.rst
 make signoff 9ecfb56           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
 make signoff 9ecfb56           top    sign-off       -49.7     -1,348    -16.7 FF   0         0    7,365       make_signoff.rst
+hold guard, far leaves         top    clock tree     -4.1      -8.7      -1.3 FF    --        --   --          top_hold_guard.rst
+hold guard, far leaves         top    global route   -39.4     -1,203    -12.1 FF   0         --   --          top_hold_guard.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
