@@ -486,6 +486,14 @@ and one beside each pin, whose delay chain sets the pins' lead over the top's me
 insertion delay. Each clock gate or ungated leaf above a port register is then set within 20 ps of the mean, by
 delay buffers ahead of an early one or by moving a late one to an earlier tree net nearby. Both are set once on
 the tree's estimated wires and again on the global route's, because the routed tree came out about 90 ps slower.
+On the global route the new delay buffers are read without wires, and the fourth whole build's feed ended 33 ps
+late at SS once they were routed, so the pairs and the feed are set once more on the routed estimate where the
+feed is off by more than half a delay buffer (runs/top_hold_guard.rst).
+
+The builder can leave a register far from the rest of its leaf: ``drain_done`` hung 88 um from its leaf buffer
+and missed the clock slew limit at TT. At the top's tree stage a register farther than 60 um from its leaf
+buffer moves to the nearest register-only leaf of the ungated tree within 60 um, or else to a clone of its own
+leaf buffer placed halfway between the leaf's driver and the register.
 
 In the slice, the tree builder stands its upper levels in the register-dense north half and clusters the few
 registers of the south channel, beside the bank macros, into leaves up to 92 um wide, hung on branches up to
@@ -680,6 +688,17 @@ input, and cost its scan hop 79 ps of hold while the repair still timed new nets
 so the step placed none. Far port registers therefore move instead to an ungated leaf within 40 um whose
 registers arrive nearest the mean at SS, which took the top's clock pins over 60 ps at TT from 12 to 1 in a
 trial on the third build's routed top (runs/top_repair_estimate.rst).
+
+The top's hold repairs (tree stage, global route, post-route repair) keep their buffers off the nets from
+``flush_ready`` to the flush_data registers' data pins, which are set dont_touch while the repair runs. The
+resizer buffers the first driver on a failing path whose loads' best setup slack covers the buffer and checks
+only the design's worst slack afterwards, so in the fourth whole build three buffers (113 ps at SS) went on
+nodes that the late ``flush_ready`` shares with the FIFO words, whose hold they were for, and that path missed
+setup by 49.7 ps. Guarded, the repair delays the FIFO words on their own nets. The guard ends at the named
+registers: over the whole cone of ``flush_ready`` it also kept the buffers off the event counters' enables, and
+they went ahead of the counters' carry chains instead (runs/top_hold_guard.rst). The design step of the top's
+round keeps 35% below the slew limit, because the full route after it lengthened some unchanged nets by up
+to half.
 
 A repair's incremental route can stop on a pin without an access point (DRT-1231) of an unchanged cell.
 On the slice, the net at that pin then loses its wires and the route runs again, three times at most. Each
