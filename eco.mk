@@ -183,3 +183,37 @@ eco-slice-equiv: $(ECO_SLICE)/reports/eco_equiv.txt
 eco-slice-global-route: $(ECO_SLICE)/6_4_global_route.odb
 eco-slice-route: $(ECO_SLICE)/6_5_route.odb
 eco-slice: $(ECO_SLICE)/reports/eco_timing_after.txt
+
+# RE-PLACED ECO OF THE SLICE
+# The edit in place asks about half again the slice's M3 demand in rows whose placement stays locked, and
+# none of its routes converged (runs/eco_layout.rst). This form runs the slice's own flow, from synthesis
+# to its final views, on the patched RTL in the frozen floorplan: outline, pins, pin order, macros and power
+# grid come from the same scripts, and placement, clock tree and routes are built again. It has a build
+# folder of its own, and its sessions are pinned at ECO_FLOW_THREADS.
+.PHONY: eco-slice-replace
+ECO_FLOW := $(ECO_DIR)/replace
+ECO_FLOW_THREADS ?= 4
+eco-slice-replace: $(ECO_SRC)/.patched
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_FLOW) THREADS=$(ECO_FLOW_THREADS) \
+	  BACKEND_THREADS=$(ECO_FLOW_THREADS) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" wvac_slice-final
+
+# TOP ON THE RE-PLACED ECO SLICE
+# The ECO keeps the slice's ports, pins, pin order and outline, so the top keeps its frozen layout: its
+# database, netlists and parasitics are copied from the frozen top, and its GDS is merged again with the
+# ECO slice's layout. Its sign-off (signoff/wvac_eco.toml) times it on the ECO slice's views. The frozen
+# top's files are hashed into the stamp but are not prerequisites, so the ECO never rebuilds the top.
+.PHONY: eco-top
+ECO_TOP := $(ECO_DIR)/wvac
+ECO_FLOW_SLICE := $(ECO_FLOW)/wvac_slice
+ECO_TOP_FROM := $(addprefix $(BUILD)/wvac/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef)
+$(ECO_TOP)/stamps/gds: flow/lib/gds.py eco.mk FORCE
+	$(call eco_stamp,$(ECO_TOP_FROM) $(ECO_FLOW_SLICE)/6_final.gds $(ECO_FLOW_SLICE)/views/wvac_slice.lef)
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/gds
+	@mkdir -p $(ECO_TOP)/logs
+	cp $(ECO_TOP_FROM) $(ECO_TOP)/
+	cmp -s $(ECO_FLOW_SLICE)/views/wvac_slice.lef $(BUILD)/wvac_slice/views/wvac_slice.lef \
+	  || echo "note: the ECO slice's abstract differs from the frozen slice's in its text" >&2
+	$(wvac_ENV) BLOCK_DIR=$(ECO_TOP) MACRO_LEFS="$(ECO_FLOW_SLICE)/views/wvac_slice.lef" \
+	  MACRO_GDS="$(ECO_FLOW_SLICE)/6_final.gds" $(TIME) -o $(ECO_TOP)/logs/6_gds.time $(PYTHON_EXE) flow/lib/gds.py \
+	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_gds.log; exit 1; }
+eco-top: $(ECO_TOP)/6_final.gds

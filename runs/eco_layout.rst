@@ -332,6 +332,32 @@ near the merge tree and the banks, whose global route needed 2,369 unchanged net
 The cause within those rows (pin access or routing tracks) was not read, since no DRC report was written
 before the stop.
 
+Full global route with the reserve
+----------------------------------
+
+A third form of the route took every signal net's wires off the repaired ECO of the third whole build's slice
+(``6_3_repair.odb``, 46,253 signal nets, clock nets kept) and routed all of them globally in one round, with
+the slice's own layer adjustment of 0.25 on M2 to M6, as the slice's own global route does. It ran by hand
+at 4 threads, outside the stage. After 50 congestion iterations it still overflowed:
+
+==========================================  ==============  ==================
+Figure                                      ECO, repaired   frozen slice's own
+                                                            global route
+==========================================  ==============  ==================
+nets routed                                 65,484          56,521
+overflow after the last iteration           5,206           0
+M3 demand (gcell tracks)                    396,609         about 262,000
+M3 usage of its derated resources           77%             --
+global wire length                          907,093 um      --
+==========================================  ==============  ==================
+
+Its detailed route had started at 4 threads when the machine running it was shut down, so no pass of it
+ended, and its log went with the machine; the figures here were read from the log while it ran. The ECO's
+edit asks about half again the slice's M3 demand in the same rows, with the frozen placement locked, so none
+of the three forms of its route (incremental, full route on the ECO's guides, full global route with the
+reserve) reaches a routed ECO, and the ECO is not routable in place. The next attempt re-places the slice
+from the patched netlist in the frozen floorplan (outline, pins, pin order and macros), below.
+
 Run times
 ---------
 

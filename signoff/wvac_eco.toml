@@ -2,15 +2,22 @@ include = "signoff/wvac.limits.toml"
 design = "designs/wvac_eco.json"
 patience = 3
 
-# The layouts of the ECO are not built yet. The top's netlist, database and GDS and the slice's views
-# will stand here.
+# The top keeps its frozen layout (make eco-top) on the re-placed ECO slice (make eco-slice-replace),
+# whose views and GDS stand here.
 [vars]
-slice_views = "build/eco/wvac_slice/views"
+slice_views = "build/eco/replace/wvac_slice/views"
 
 [files]
 synth = "build/eco/wvac/1_synth.v"
 odb = "build/eco/wvac/6_final.odb"
 gds = "build/eco/wvac/6_final.gds"
+
+# FROZEN
+# The ECO changes only the slice, whose ports, pins, pin order and outline it keeps.
+[frozen]
+start = "build/wvac/6_final.odb"
+keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the compare change lies wholly inside the slice, so the top's logic, placement and clock tree stand as frozen"
 
 # MODES
 [[mode]]
@@ -30,7 +37,7 @@ model = ["build/eco/src/tb/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "wvac_slice"
 lef = "$slice_views/wvac_slice.lef"
-gds = "build/eco/wvac_slice/6_final.gds"
+gds = "build/eco/replace/wvac_slice/6_final.gds"
 lib = { slow = "$slice_views/wvac_slice_SS.lib", typical = "$slice_views/wvac_slice_TT.lib", fast = "$slice_views/wvac_slice_FF.lib" }
 
 # SCAN

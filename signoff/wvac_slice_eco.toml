@@ -2,11 +2,36 @@ include = "signoff/wvac_slice.limits.toml"
 design = "designs/wvac_slice_eco.json"
 patience = 2
 
-# The layout of the ECO is not built yet. Its netlist, database and GDS will stand here.
+# The ECO's layout is the re-placed form (make eco-slice-replace): the slice's own flow on the patched RTL
+# in the frozen floorplan. The edit in place on the routed slice did not route (runs/eco_layout.rst).
 [files]
-synth = "build/eco/wvac_slice/1_synth.v"
-odb = "build/eco/wvac_slice/6_final.odb"
-gds = "build/eco/wvac_slice/6_final.gds"
+synth = "build/eco/replace/wvac_slice/1_synth.v"
+odb = "build/eco/replace/wvac_slice/6_final.odb"
+gds = "build/eco/replace/wvac_slice/6_final.gds"
+
+# FROZEN
+# The top places the slice four times on its frozen abstract, so the ECO keeps what the top sees of it.
+# Logic and placement are not kept: the compare change widens every merge compare and each bank's
+# read-modify-write compare, and the re-placed form builds placement, clock tree and routes again (the
+# 256 forward registers that come back are new clock sinks).
+[frozen]
+start = "build/wvac_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top's floorplan, pin assignment and routing over the slices rest on the frozen slice's ports, pin shapes, pin order and outline"
+
+# The change's own figures, recorded with no bound: the re-placed form moves and renames every cell, so a
+# bound on cells moved or added would say nothing of the change.
+[[goal]]
+figure = "eco_cells_added"
+value = "cells_added"
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
 
 # MODES
 [[mode]]
