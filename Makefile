@@ -153,12 +153,14 @@ include handoff.mk
 # and the target fails unless every step passed. The shell stops at a failing command, so each
 # step keeps its command's status before it writes it.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency
+SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency \
+  signoff-wvac_slice_eco signoff-wvac_eco
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # Three jobs let the top's floorplan and placement run beside the slice's back end, and the slice's
-# sign-off beside the top's back end. Each job pins its own thread count.
-SIGNOFF_JOBS ?= 3
+# sign-off beside the top's back end; a fourth builds the re-placed ECO slice from the start, at its own
+# 4 threads. Each job pins its own thread count.
+SIGNOFF_JOBS ?= 4
 # The slice's run goes beside the top's back end at 8 threads; the top's runs when nothing else does.
 SIGNOFF_CORES_wvac_slice ?= 6
 SIGNOFF_CORES_wvac ?= 12
@@ -179,6 +181,18 @@ $(SIGNOFF_OUT)/signoff-wvac_slice.step: wvac_slice-final
 $(SIGNOFF_OUT)/signoff-wvac.step: wvac-final wvac-gds | $(SIGNOFF_OUT)/signoff-wvac_slice.step
 	status=0; signoff run -j $(SIGNOFF_CORES_wvac) signoff/wvac.toml --record --out $(SIGNOFF_OUT)/wvac || status=$$?; \
 	  echo $$status > $(SIGNOFF_OUT)/signoff-wvac.status
+
+# The ECO's slice is built from the patched RTL beside the frozen design, and compared with the frozen
+# slice's final database; the ECO's top is the frozen top on the ECO slice. Each ECO run waits for the
+# frozen one of its level, so that no two sign-off runs share the cores.
+$(SIGNOFF_OUT)/signoff-wvac_slice_eco.step: wvac_slice-final | $(SIGNOFF_OUT)/signoff-wvac_slice.step
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-slice-replace || status=$$?; \
+	  [ $$status -ne 0 ] || signoff run -j $(SIGNOFF_CORES_wvac_slice) signoff/wvac_slice_eco.toml --record \
+	  --out $(SIGNOFF_OUT)/wvac_slice_eco || status=$$?; echo $$status > $(SIGNOFF_OUT)/signoff-wvac_slice_eco.status
+$(SIGNOFF_OUT)/signoff-wvac_eco.step: wvac-final | $(SIGNOFF_OUT)/signoff-wvac.step $(SIGNOFF_OUT)/signoff-wvac_slice_eco.step
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-top || status=$$?; \
+	  [ $$status -ne 0 ] || signoff run -j $(SIGNOFF_CORES_wvac) signoff/wvac_eco.toml --record \
+	  --out $(SIGNOFF_OUT)/wvac_eco || status=$$?; echo $$status > $(SIGNOFF_OUT)/signoff-wvac_eco.status
 
 # Own checks read the final netlists, databases and sign-off runs.
 $(SIGNOFF_OUT)/scan-shift.step: wvac_slice-final wvac-final
