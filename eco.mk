@@ -193,9 +193,19 @@ eco-slice: $(ECO_SLICE)/reports/eco_timing_after.txt
 .PHONY: eco-slice-replace
 ECO_FLOW := $(ECO_DIR)/replace
 ECO_FLOW_THREADS ?= 4
+ECO_FLOW_SLICE := $(ECO_FLOW)/wvac_slice
+ECO_FLOW_FILES := $(addprefix $(ECO_FLOW_SLICE)/6_final,.odb .gds .v .spef) \
+  $(addprefix $(ECO_FLOW_SLICE)/views/wvac_slice,.lef _SS.lib _TT.lib _FF.lib)
 eco-slice-replace: $(ECO_SRC)/.patched
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_FLOW) THREADS=$(ECO_FLOW_THREADS) \
-	  BACKEND_THREADS=$(ECO_FLOW_THREADS) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" wvac_slice-final
+	  BACKEND_THREADS=$(ECO_FLOW_THREADS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | LC_ALL=C sort | paste -sd' ')" wvac_slice-final
+# The patched files are listed by the shell, since make may have read the folder before the copy was made.
+# Stages that read the ECO slice's files ask the flow above for them; the flow's stamps decide what runs.
+# Inside that flow, where BUILD is the ECO's folder, these files have the slice's own rules.
+ifneq ($(BUILD),$(ECO_FLOW))
+$(ECO_FLOW_FILES) &: eco-slice-replace
+	@:
+endif
 
 # TOP ON THE RE-PLACED ECO SLICE
 # The ECO keeps the slice's ports, pins, pin order and outline, so the top keeps its frozen layout: its
@@ -204,11 +214,10 @@ eco-slice-replace: $(ECO_SRC)/.patched
 # top's files are hashed into the stamp but are not prerequisites, so the ECO never rebuilds the top.
 .PHONY: eco-top
 ECO_TOP := $(ECO_DIR)/wvac
-ECO_FLOW_SLICE := $(ECO_FLOW)/wvac_slice
 ECO_TOP_FROM := $(addprefix $(BUILD)/wvac/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef)
-$(ECO_TOP)/stamps/gds: flow/lib/gds.py eco.mk FORCE
-	$(call eco_stamp,$(ECO_TOP_FROM) $(ECO_FLOW_SLICE)/6_final.gds $(ECO_FLOW_SLICE)/views/wvac_slice.lef)
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/gds
+$(ECO_TOP)/stamps/gds: $(ECO_FLOW_SLICE)/6_final.gds $(ECO_FLOW_SLICE)/views/wvac_slice.lef flow/lib/gds.py eco.mk FORCE
+	$(call eco_stamp,$(ECO_TOP_FROM))
+$(addprefix $(ECO_TOP)/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) &: $(ECO_TOP)/stamps/gds
 	@mkdir -p $(ECO_TOP)/logs
 	cp $(ECO_TOP_FROM) $(ECO_TOP)/
 	cmp -s $(ECO_FLOW_SLICE)/views/wvac_slice.lef $(BUILD)/wvac_slice/views/wvac_slice.lef \

@@ -34,6 +34,31 @@ $(TOP_FINAL_VIEWS) &: $(TOP_DIR)/stamps/final_views
 
 wvac-final-views: $(TOP_FINAL_VIEWS)
 
+# The ECO's top is the frozen top on the re-placed ECO slice (eco.mk), so its views time it on that
+# slice's views, each corner in a run of its own.
+ECO_TOP_VIEWS_DIR := $(ECO_TOP)/views
+ECO_TOP_FINAL_VIEWS := $(addprefix $(ECO_TOP_VIEWS_DIR)/wvac,.lef _SS.lib _TT.lib _FF.lib)
+ECO_SLICE_VIEWS := $(ECO_FLOW_SLICE)/views
+ECO_TOP_VIEWS_ENV := $(TOP_VIEWS_ENV) BLOCK_DIR=$(ECO_TOP) MACRO_LEFS="$(ECO_SLICE_VIEWS)/wvac_slice.lef" \
+  MACRO_LIBS_SS="$(ECO_SLICE_VIEWS)/wvac_slice_SS.lib $(BANK_LIB)" MACRO_LIBS_TT="$(ECO_SLICE_VIEWS)/wvac_slice_TT.lib $(BANK_LIB)" \
+  MACRO_LIBS_FF="$(ECO_SLICE_VIEWS)/wvac_slice_FF.lib $(BANK_LIB)"
+
+define eco_top_views_openroad
+	$(ECO_TOP_VIEWS_ENV) CORNER=$(1) $(TIME) -o $(ECO_TOP)/logs/views_final_$(1).time $(TOP_VIEWS_OPENROAD) flow/lib/final_views.tcl \
+	  > $(ECO_TOP)/logs/views_final_$(1).log 2>&1 || { tail -20 $(ECO_TOP)/logs/views_final_$(1).log; exit 1; }
+endef
+
+$(ECO_TOP)/stamps/final_views: $(ECO_TOP)/6_final.gds $(wvac_COMMON) flow/lib/final_views.tcl flow/lib/abstract.tcl FORCE
+	$(call eco_stamp,$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef $(addprefix $(ECO_SLICE_VIEWS)/wvac_slice_,SS.lib TT.lib FF.lib))
+$(ECO_TOP_FINAL_VIEWS) &: $(ECO_TOP)/stamps/final_views
+	@mkdir -p $(ECO_TOP_VIEWS_DIR) $(ECO_TOP)/logs
+	$(call eco_top_views_openroad,SS)
+	$(call eco_top_views_openroad,TT)
+	$(call eco_top_views_openroad,FF)
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_FINAL_VIEWS)
+
 # SOURCES
 # The flow extracts each level once, with the platform's single RC rule file, and every corner reads that
 # one SPEF, so there is one SPEF for each level. The folders can be set on the command line to collect
@@ -48,24 +73,19 @@ HANDOFF_SLICE_NETLIST := $(HANDOFF_SLICE_FROM)/6_final.v
 HANDOFF_SLICE_SPEF := $(HANDOFF_SLICE_FROM)/6_final.spef
 HANDOFF_ECO_START := $(HANDOFF_SLICE_FROM)/6_final.odb
 HANDOFF_ECO_START_AFTER := $(HANDOFF_ECO_START)
+HANDOFF_ECO_NAME := wvac_slice_eco_start.odb
 else ifeq ($(HANDOFF_BUILD),eco)
-# The ECO reads the routed frozen slice and never rebuilds it, so its copy waits for the ECO's own
-# final database instead of depending on the slice's stages.
-HANDOFF_SLICE_NETLIST := $(ECO_SLICE)/6_final.v
-HANDOFF_SLICE_SPEF := $(ECO_SLICE)/6_final.spef
-HANDOFF_ECO_START := $(ECO_START)/6_final.odb
-HANDOFF_ECO_START_AFTER := $(ECO_SLICE)/6_final.odb
-
-# The ECO's sign-off configurations name these files, but no stage writes them yet. Each one stops the
-# hand-off, even when a file of that name is there, until a stage of eco.mk writes it and it leaves this list.
-HANDOFF_SLICE_GDS := $(ECO_SLICE)/6_final.gds
-HANDOFF_SLICE_VIEWS_FROM := $(ECO_SLICE)/views
-HANDOFF_TOP_FROM := $(ECO_DIR)/wvac
-HANDOFF_TOP_VIEWS_FROM := $(ECO_DIR)/wvac/views
-HANDOFF_UNMADE := $(HANDOFF_SLICE_GDS) $(addprefix $(HANDOFF_SLICE_VIEWS_FROM)/wvac_slice,.lef _SS.lib _TT.lib _FF.lib) \
-  $(addprefix $(HANDOFF_TOP_FROM)/6_final,.gds .v .spef) $(addprefix $(HANDOFF_TOP_VIEWS_FROM)/wvac,.lef _SS.lib _TT.lib _FF.lib)
-$(HANDOFF_UNMADE): FORCE
-	@echo "HANDOFF_BUILD=eco: no stage of the ECO writes $@" >&2; exit 1
+# The ECO is the re-placed slice and the frozen top on it (eco.mk). Its slice reads the routed frozen slice
+# only in its sign-off, so the copies wait for the ECO's own stages and never rebuild the frozen design.
+HANDOFF_SLICE_GDS := $(ECO_FLOW_SLICE)/6_final.gds
+HANDOFF_SLICE_NETLIST := $(ECO_FLOW_SLICE)/6_final.v
+HANDOFF_SLICE_SPEF := $(ECO_FLOW_SLICE)/6_final.spef
+HANDOFF_SLICE_VIEWS_FROM := $(ECO_SLICE_VIEWS)
+HANDOFF_ECO_START := $(ECO_FLOW_SLICE)/6_final.odb
+HANDOFF_ECO_START_AFTER := $(HANDOFF_ECO_START)
+HANDOFF_ECO_NAME := wvac_slice_eco.odb
+HANDOFF_TOP_FROM := $(ECO_TOP)
+HANDOFF_TOP_VIEWS_FROM := $(ECO_TOP_VIEWS_DIR)
 else
 $(error HANDOFF_BUILD must be frozen or eco, not $(HANDOFF_BUILD))
 endif
@@ -94,7 +114,7 @@ $(eval $(call handoff_view,wvac_slice/wvac_slice.lef,$(HANDOFF_SLICE_VIEWS_FROM)
 $(foreach corner,SS TT FF,$(eval $(call handoff_view,wvac_slice/wvac_slice_$(corner).lib,$(HANDOFF_SLICE_VIEWS_FROM)/wvac_slice_$(corner).lib)))
 $(eval $(call handoff_view,wvac_slice/wvac_slice.v,$(HANDOFF_SLICE_NETLIST)))
 $(eval $(call handoff_view,wvac_slice/wvac_slice.spef,$(HANDOFF_SLICE_SPEF)))
-$(eval $(call handoff_view,wvac_slice/wvac_slice_eco_start.odb,$(HANDOFF_ECO_START),$(HANDOFF_ECO_START_AFTER)))
+$(eval $(call handoff_view,wvac_slice/$(HANDOFF_ECO_NAME),$(HANDOFF_ECO_START),$(HANDOFF_ECO_START_AFTER)))
 
 $(eval $(call handoff_view,wvac/wvac.gds,$(HANDOFF_TOP_FROM)/6_final.gds))
 $(eval $(call handoff_view,wvac/wvac.lef,$(HANDOFF_TOP_VIEWS_FROM)/wvac.lef))
