@@ -355,8 +355,47 @@ Its detailed route had started at 4 threads when the machine running it was shut
 ended, and its log went with the machine; the figures here were read from the log while it ran. The ECO's
 edit asks about half again the slice's M3 demand in the same rows, with the frozen placement locked, so none
 of the three forms of its route (incremental, full route on the ECO's guides, full global route with the
-reserve) reaches a routed ECO, and the ECO is not routable in place. The next attempt re-places the slice
-from the patched netlist in the frozen floorplan (outline, pins, pin order and macros), below.
+reserve) reaches a routed ECO, and the ECO is not routable in place. The fourth attempt re-places the slice
+from the patched netlist in the frozen floorplan (outline, pins, pin order and macros); see *Re-placed ECO*.
+
+Re-placed ECO
+-------------
+
+``make eco-slice-replace`` runs the slice's own flow, from synthesis to its final views, on the patched RTL in
+a build folder of its own (``build/eco/replace``), with every session at 4 threads. The floorplan, pins, pin
+order, macro places and power grid come from the same scripts as the frozen slice's, so only the logic,
+placement, clock tree and routes are new. ``signoff/wvac_slice_eco.toml`` compares its final database with the
+frozen slice's on ports, pins, pin order and outline (``[frozen]``). It ran once, in a fresh clone of commit
+``999c706`` with ``eco.mk`` of commit ``f3f50ff``, beside the fifth whole build.
+
+The patched synthesis has 53,078 cells against the frozen 44,794 (+8,284). The 256 forward registers of the
+banks (``forward_new`` and ``forward_old``) are scan flops here and sit on the four chains, which grow from
+1,797 to 1,798 flops to 1,861 to 1,862 each. Stage figures, flow reports (setup at SS, hold at FF, in ps):
+
+==========================  ========  ========  ==========  ========  ===========  =======================
+Stage                       clk       merge     bank loop   hold FF   cells        frozen slice, same
+                                                                                   stage (clk / merge /
+                                                                                   bank loop)
+==========================  ========  ========  ==========  ========  ===========  =======================
+placement                   +14.2     +62.0     +66.2       --        57,121       +11.5 / +62.3 / +86.2
+clock tree                  -11.6     +53.5     +52.3       --        64,306       -34.6 / +59.9 / +63.1
+global route, repaired      -15.8     +59.0     +59.4       -3.4      --           -7.4 / +58.2 / +60.9
+detailed route (extracted)  -45.7     +45.7     +61.2       +2.5      --           -53.9 / +39.8 / +72.1
+post-route repair, round 1  +5.0      +65.1     +43.0       +7.9      --           --
+==========================  ========  ========  ==========  ========  ===========  =======================
+
+The detailed route converged as the frozen slice's does, with no help:
+
+==================  ======  =====  =====  ===  ===  ===  ===  ===
+Pass                1       2      3      4    5    6    7    8
+==================  ======  =====  =====  ===  ===  ===  ===  ===
+ECO, violations     17,427  2,960  2,220  45   5    4    4    0
+frozen, violations  17,798  3,645  3,087  139  0
+==================  ======  =====  =====  ===  ===  ===  ===  ===
+
+Its wire length is 562,491 um against the frozen slice's 488,864 um (+15%), in 82 minutes at 4 threads and
+9.8 GB. The flow's reports give a standard-cell area of 9,349 um2 after placement and 10,132 um2 after the
+clock tree, against the frozen slice's 8,432 and 9,241 um2 in the same build.
 
 Run times
 ---------

@@ -6,8 +6,11 @@ set repair_setup_margin 5
 # The design step keeps a margin below the slew limit for the route that follows. In the fourth
 # whole build the full route after the repair lengthened some unchanged nets by up to half (the scan
 # hop from issue_vector[710], 14.2 to 21.2 fF; the spine net after place14236, 47.0 to 59.4 fF), and
-# four pins ended at up to 0.358 ns against 0.32 ns at SS, so the margin covers that growth.
-set repair_slew_margin 35
+# four pins ended at up to 0.358 ns against 0.32 ns at SS. A 35% margin was tried in the fifth whole
+# build: the design step inserted 1,601 buffers in 1,141 nets (447 in 722 at 20%), 7,161 nets changed
+# their pins, and the incremental global route of them ran over an hour in its maze stage without
+# ending, so the margin stays at 20% and those pins stay open.
+set repair_slew_margin 20
 set repair_split_leaves 0
 
 # Nets that the repair changes are estimated from their placement. The slice's signed-off layout
