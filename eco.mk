@@ -196,8 +196,11 @@ ECO_FLOW_THREADS ?= 4
 ECO_FLOW_SLICE := $(ECO_FLOW)/wvac_slice
 ECO_FLOW_FILES := $(addprefix $(ECO_FLOW_SLICE)/6_final,.odb .gds .v .spef) \
   $(addprefix $(ECO_FLOW_SLICE)/views/wvac_slice,.lef _SS.lib _TT.lib _FF.lib)
+# The slice's floorplan sizes the core from the synthesized cells at 48%, which for the patched netlist gave
+# 195.264 x 99.36 um instead of the frozen 187.056 x 95.04 um, so the core is held at the frozen slice's.
+ECO_SLICE_CORE_UM := 186.192 92.88
 eco-slice-replace: $(ECO_SRC)/.patched
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_FLOW) THREADS=$(ECO_FLOW_THREADS) \
+	SLICE_CORE_UM="$(ECO_SLICE_CORE_UM)" $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BUILD=$(ECO_FLOW) THREADS=$(ECO_FLOW_THREADS) \
 	  BACKEND_THREADS=$(ECO_FLOW_THREADS) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | LC_ALL=C sort | paste -sd' ')" wvac_slice-final
 # The patched files are listed by the shell, since make may have read the folder before the copy was made.
 # Stages that read the ECO slice's files ask the flow above for them; the flow's stamps decide what runs.

@@ -697,8 +697,10 @@ nodes that the late ``flush_ready`` shares with the FIFO words, whose hold they 
 setup by 49.7 ps. Guarded, the repair delays the FIFO words on their own nets. The guard ends at the named
 registers: over the whole cone of ``flush_ready`` it also kept the buffers off the event counters' enables, and
 they went ahead of the counters' carry chains instead (runs/top_hold_guard.rst). The design step of the top's
-round keeps 35% below the slew limit, because the full route after it lengthened some unchanged nets by up
-to half.
+round keeps 20% below the slew limit. The full route after it lengthened some unchanged nets by up to half,
+but a 35% margin made the design step buffer 1,141 nets, and the incremental global route of the 7,161
+changed nets did not end within an hour (runs/make_signoff.rst, fifth build), so the pins over the limit
+after the full route stay open.
 
 A repair's incremental route can stop on a pin without an access point (DRT-1231) of an unchanged cell.
 On the slice, the net at that pin then loses its wires and the route runs again, three times at most. Each

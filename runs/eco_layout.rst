@@ -394,8 +394,53 @@ frozen, violations  17,798  3,645  3,087  139  0
 ==================  ======  =====  =====  ===  ===  ===  ===  ===
 
 Its wire length is 562,491 um against the frozen slice's 488,864 um (+15%), in 82 minutes at 4 threads and
-9.8 GB. The flow's reports give a standard-cell area of 9,349 um2 after placement and 10,132 um2 after the
+9.8 GB.
+
+The post-route repair ran its two rounds as on the frozen slice. Round 1 inserted 94 slew buffers in 78 nets
+and 763 hold buffers and resized 1,150 cells (1,133 in threshold voltage); its incremental route stopped once
+on pin access (exit 3) and ended on the second attempt. Round 2 inserted 5 buffers and 36 hold buffers and
+resized 412 cells; its route also ended on its second attempt. The final stage's report, extracted:
+
+=================  ==========  ==========  ===================================
+Group              SS setup    FF hold     frozen slice, final (headroom, DR-5)
+=================  ==========  ==========  ===================================
+clk                +3.1        +5.6        --
+merge              +11.8       +9.9        +66.0
+bank loop          +61.0       +10.4       +71.5
+=================  ==========  ==========  ===================================
+
+A group's setup slack is its headroom. The frozen slice kept +66.0 ps on the merge tree and +71.5 ps on the
+bank loop, where the plan keeps 60 ps each for this change (DR-5); the change took 54.2 ps and 10.5 ps of
+them, both within what was kept, and leaves +11.8 ps on the merge tree. Clock skew at
+SS is 112.0 ps (frozen 78.4 ps after its route). Wall time of the whole ECO slice flow was 5 hours 37
+minutes at 4 threads, beside the fifth whole build; the two repair rounds took 2 hours 40 minutes of it,
+mostly in routes that stopped on pin access and ran again (42, 56, 14 and 56 minutes). The flow's reports give a standard-cell area of 9,349 um2 after placement and 10,132 um2 after the
 clock tree, against the frozen slice's 8,432 and 9,241 um2 in the same build.
+
+Sign-off of the re-placed ECO
+-----------------------------
+
+``signoff run -j 6 signoff/wvac_slice_eco.toml --record`` ran on the re-placed ECO's final layout, with the
+frozen slice of the fifth whole build as the ``[frozen]`` start::
+
+    FAIL  frozen       2 of 4 items passed, 371 s
+        fail pins: 1357 changes: clk (was M5 93.12 94.848 93.144 95.04, is M5 97.248 99.168 97.272 99.36), ...
+        fail outline: 2 changes: core (was 0.432 1.08 186.624 93.96, is 0.432 1.08 194.832 98.28), die (was 0.0 0.0 187.056 95.04, is 0.0 0.0 195.264 99.36)
+
+The slice's floorplan sizes the core from the synthesized cells at 48% utilization, so the patched netlist's
+8,284 more cells gave a die of 195.264 x 99.36 um instead of the frozen 187.056 x 95.04 um, and every pin
+moved with the edges. The check found what the re-placed form had not kept; the layout does not fit the
+top's slice sites and its sign-off at the top (``make eco-top``) was not run. Equivalence against the
+resynthesized patched RTL, slack (36 of 36 items: setup and hold met at SS, TT and FF in both modes),
+electrical, LVS, routing, grid, parasitics and the bench passed on it, at the larger outline.
+
+The floorplan now takes the core from ``SLICE_CORE_UM`` where a build names it (FLW 158, 159), and
+``make eco-slice-replace`` names the frozen core, 186.192 x 92.88 um. A floorplan of the patched netlist with
+it was run alone: ``core held at 186.192 92.88 um, where the cells at 48% would take 194.400 x 97.200 um``,
+so the patched cells and macros fill 51% of the frozen core at synthesis. The re-placed flow was not run again with
+it, so whether the ECO then routes and meets timing in the frozen outline is not known. The error for a
+malformed value (FLW 158) has not been seen to fire, and the value is set in ``eco.mk``, which the flow's
+stamps do not hash, so changing it alone does not rerun the ECO's floorplan.
 
 Run times
 ---------

@@ -96,13 +96,21 @@ make signoff 9ecfb56           slice  sign-off       +4.3      0         +10.0 F
 make signoff 9ecfb56           top    sign-off       -49.7     -1,348    -16.7 FF   0         0    7,365       make_signoff.rst
 hold guard, far leaves         top    clock tree     -4.1      -8.7      -1.3 FF    --        --   --          top_hold_guard.rst
 hold guard, far leaves         top    global route   -39.4     -1,203    -12.1 FF   0         --   --          top_hold_guard.rst
+make signoff 999c706           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
+make signoff 999c706           top    repair         --        --        --         --        --   --          make_signoff.rst
+top repair from fe8ab87        top    sign-off       -43.3     -550      -25.7 FF   0         0    7,397       make_signoff.rst
+re-placed ECO                  slice  route          -45.7     -9,881    +2.5 FF    0         0    --          eco_layout.rst
+re-placed ECO                  slice  final          +3.1      0         +5.6 FF    0         --   --          eco_layout.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
 both. The fourth pass's global-route row is after its repair, and its route row is before the post-route repair. The top's second pass stopped in its detailed route when its machine was shut down; its clock-tree
 row's hold is the fragment inputs' worst. In the slice's first pass the detailed route was stopped in its third iteration (3,553 violations after
 the second) and no routed database was kept; the second pass routed with no marker left. The sign-off row's
-figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area.
+figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area. The
+fifth build's top repair row stopped in the incremental global route after an hour (35% slew margin); the
+next row is its repair, final stage and sign-off from commit ``fe8ab87`` on the same routed database. The
+re-placed ECO's rows are the flow's reports.
 
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.

@@ -382,3 +382,96 @@ with ``scan_en`` held at its port; whether that is the cause was not checked.
 Not done: the ``flush_ready`` fan-out (the hold buffers on shared nodes and the early ``flush_data``
 leaves), the remaining fragment window, the last clock slew pin, the four data slew pins, the flat timing's
 shift reference, and the slice's post-route repair with the estimate of changed nets.
+
+Fifth build (``999c706``, top repair from ``fe8ab87``)
+------------------------------------------------------
+
+A first start of the fifth build, from commit ``039dc74``, was lost with the machine it ran on before it
+ended; its figures are not used. The fifth build then started from a fresh clone of commit ``999c706``
+(``039dc74`` with two records) with an empty build folder and ran ``make signoff``. It carried the hold guard
+on the ``flush_ready`` paths, the move of registers far from their leaf buffer at the tree stage, the second
+balance of the slice feed on the routed estimate and a 35% slew margin in the top's post-route repair
+(runs/top_hold_guard.rst). The re-placed ECO slice (runs/eco_layout.rst) was built beside it at 4 threads
+from the start, so the slice's back end shared the machine with it.
+
+The slice repeated the earlier builds exactly: setup +4.3 ps at SS, hold +10.0 ps at FF, routed wire length
+488,299.9 um, port registers within 21.7 ps of the mean, clock slew 38.1 ps at TT, ``SIGNOFF PASS wvac_slice:
+28 passed``. ``make xcheck`` and ``make latency`` passed.
+
+The top's clock tree stage placed 2,023 fragment delay cells, split 20 branch nets (58 clock nets changed) and
+moved five registers far from their leaf buffer (FLW 149, 154, 155): four counter event registers to nearer
+leaves and ``drain_done``, 89.3 um from its leaf buffer with no register-only leaf within 60 um, to a clone of
+its leaf buffer. The hold guard kept 1,372 nets at the tree stage and 1,389 at the global route from hold
+buffers. The global route stage ended (flow's report, ps):
+
+====================================  ======  ======
+group                                 SS      FF
+====================================  ======  ======
+clk setup                             -5.7    +135.6
+fragment inputs setup                 -7.9    +133.7
+clk hold                              -3.3    -8.5
+fragment inputs hold                  -3.1    -20.3
+====================================  ======  ======
+
+The detailed route ended with no violation in seven passes (19,429 after the first), 52.5 minutes at 8 threads
+and 11.6 GB, 980,657 um of wire.
+
+The top's post-route repair with the 35% slew margin found 2,060 slew violations and inserted 1,601 buffers in
+1,141 nets, and 7,161 nets changed their pins (FLW 122). Its ``global_route -end_incremental`` then ran on one
+core for over an hour in FastRoute's maze stage (``mazeRouteMSMD`` under ``updateDirtyRoutes``, read from a
+stack trace), and the session was stopped after 67 minutes. ``make signoff`` then ended with the top's steps
+not run, 4 hours 18 minutes after its start. The build folder was copied, and in a clone of commit
+``fe8ab87``, whose only change to the flow sets the margin back to 20% (the file then ran with the earlier
+comment; the value is the same), the top's post-route repair, final stage and GDS were run with ``make
+wvac-gds``, and its sign-off and the project's checks by hand, with the commands of ``make signoff``. The
+slice and the top's stages up to the detailed route are the fifth build's, unchanged.
+
+At 20% the design step inserted 447 buffers in 722 nets and the session took 5.1 minutes, 3,699 nets
+changing their pins. Its setup repair reached -6.8 ps at iteration 478 on its estimate, then fell to -32.0 and
+-58.0 ps on the counters' clock gate enables and ended at -253.7 ps (``u_counters.vectors[19]``); the flow's
+report after the repair read -96.0 ps for ``clk`` and -40.7 ps for the fragment inputs at SS, against -34.0 and
+-24.0 ps before it. Why the resizer kept moves that lost over 25 ps on the counters was not found; the
+changed nets are timed on their placement estimate (runs/top_repair_estimate.rst), which for a high-fanout
+enable or reset net may be well above its routed wire, but this was not checked.
+
+The full route after the repair ended with no violation in seven passes (20,651 after the first), in 46 minutes at 8 threads and 14.8 GB beside the ECO slice's route; the final stage took 9.3 minutes. The final
+stage's report read -43.3 ps for ``clk`` and -33.6 ps for the fragment inputs at SS, and -25.0 ps for the
+fragment inputs' hold at FF. The top's sign-off (``signoff run -j 12 signoff/wvac.toml --record``, 50 minutes at 14.6 GB, beside the ECO slice's sign-off)::
+
+    SIGNOFF FAIL wvac (not signed off): 26 passed; failed: clocks, electrical; open: slack; ...
+    fail pending/slew/*: nothing fails under the pending row wvac:electrical:slew/*: remove the row
+    fail setup/func/SS: -0.043288 ns (at least 0), u_core_reset_sync.u_sync.stage2$_DFF_P_/QN to u_counters.g_gate[3].u_gate.u_icg/ENA; 77 of 26349 endpoints miss
+    fail hold/func/SS: -0.012822 ns (at least 0), frag_word[1019] to u_input_station.capture_word[1019]$_DFF_P_/D; 15 of 26338 endpoints miss
+    fail hold/func/TT: -0.021847 ns (at least 0), frag_word[1019] to u_input_station.capture_word[1019]$_DFF_P_/D; 514 of 26338 endpoints miss
+    fail hold/func/FF: -0.025702 ns (at least 0), frag_valid to u_input_station.capture_valid$_DFF_P_/D; 1063 of 26338 endpoints miss
+    fail pending/slew/*: nothing fails under the pending row wvac:clocks:slew/*: remove the row
+
+Both failed checks failed only on their pending rows, which no longer had a miss to hold: no data pin is over
+0.32 ns at SS, and the clock slew at TT is 50.0 ps at most (``drain_done`` is now on a clone of its leaf
+buffer). Port registers stand within 34.8 ps of the mean at SS (limit 44.5 ps), IR drop is 1.24% (VDD) and
+1.03% (VSS), and levels, DRC on sampled windows, LVS, routing, equivalence and the RTL proof passed.
+signoff/pending was written again after the run, without the two rows.
+
+=================================  ==================  ==================
+top sign-off                       fourth build        fifth build
+=================================  ==================  ==================
+setup at SS                        -49.7 ps, 126       -43.3 ps, 77
+worst setup path                   ``flush_ready`` to  core reset
+                                   ``flush_data``      synchronizer to
+                                                       counters' clock
+                                                       gate enables
+fragment inputs' setup at SS       -13.9 ps, 17        -32.8 ps
+hold at FF                         -16.7 ps, 167       -25.7 ps, 1,063
+hold at TT                         -9.5 ps, 7          -21.8 ps, 514
+clock pins over 60 ps at TT        1, worst 92.8       0, worst 50.0
+data pins over slew limit, SS      4, worst 0.358 ns   0
+port registers from the mean, SS   43.1 ps             34.8 ps (limit 44.5)
+=================================  ==================  ==================
+
+The worst setup path starts at the core reset synchronizer's second stage, clocked at 798 ps on
+``clkbuf_leaf_33_clk_regs`` (the late east leaf), and ends at the enable of a counters' clock gate clocked at
+565 ps on an early leaf, through the reset's buffer tree: the repair's collapse above is on these paths. The
+hold guard kept the ``flush_ready`` paths clean (the ``flush_data`` registers are no longer among the worst),
+but the fragment window is worse than in the fourth build at both corners: at FF the reference register of
+the sign-off is a flush engine FIFO word clocked at 404.5 ps, and ``capture_valid`` is clocked at 471.2 ps.
+Why the capture registers sit later at FF in this build than in the fourth was not read.

@@ -19,6 +19,15 @@ set utilization 0.48
 set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
 set core_width [expr {ceil(2.0 * $core_height / 0.432) * 0.432}]
+# A build that must keep the frozen outline (the re-placed ECO) names the core as "WIDTH HEIGHT" in um.
+if {[info exists ::env(SLICE_CORE_UM)] && $::env(SLICE_CORE_UM) ne ""} {
+  if {[llength $::env(SLICE_CORE_UM)] != 2} {
+    utl::error FLW 158 "SLICE_CORE_UM must be a width and a height in um, not '$::env(SLICE_CORE_UM)'"
+  }
+  utl::info FLW 159 [format "core held at %s um, where the cells at 48%% would take %.3f x %.3f um" \
+    $::env(SLICE_CORE_UM) $core_width $core_height]
+  lassign $::env(SLICE_CORE_UM) core_width core_height
+}
 set margin_x 0.432
 set margin_y 1.08
 set die_width [expr {$core_width + 2 * $margin_x}]

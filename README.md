@@ -15,12 +15,13 @@ Run records are in [runs/](runs/).
 ## Targets and results
 
 Every figure below was made on the frozen RTL of commit `4a80365`. The timing, IR, clock, coverage, mutant,
-sign-off, flat timing, scan and layout target figures of both levels come from the fourth whole `make signoff`
-build, which ran from an empty build folder to its end in 2 hours 49 minutes (runs/make_signoff.rst). It
-started at commit `9ecfb56`, and its checkout was moved to commit `8edadf0` before the top's post-route repair;
-the slice was built wholly from `9ecfb56` and the top's repair, full route and final stage from `8edadf0`. The
-slice is signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on electrical, slack and clocks), so the
-design is not signed off. Every miss is listed in signoff/pending.
+sign-off, flat timing, scan and layout target figures of both levels come from the fifth whole `make signoff`
+build (runs/make_signoff.rst). It started at commit `999c706` from an empty build folder; the slice, its
+sign-off and the top up to its detailed route are from that commit. The top's post-route repair did not end
+there (its incremental global route ran over an hour at a 35% slew margin), so it was stopped, and the top's
+post-route repair, final stage, GDS, sign-off and the layout checks were run from commit `fe8ab87`, which sets
+the margin back to 20%. The slice is signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on slack and
+electrical), so the design is not signed off. Every miss is listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,15 +40,15 @@ design is not signed off. Every miss is listed in signoff/pending.
 | slice merge and bank-loop headroom | 60 ps each (DR-5) | +66.0 / +71.5 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | slice sign-off |
-| top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.67% of the 3% in all (estimate) | top sign-off, runs/make_signoff.rst |
+| top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um) (estimate) | top sign-off, runs/make_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
-| top setup at SS, 889 ps, extracted | no miss | -49.7 ps, 126 endpoints (`flush_ready` to the `flush_data` enables; fragment inputs -13.9 ps, 17 endpoints, own timing session) | top sign-off, runs/make_signoff.rst |
-| top hold, extracted | no miss | -16.7 ps at FF (167 endpoints), -9.5 ps at TT (7), -0.1 ps at SS (1), fragment inputs | top sign-off, runs/make_signoff.rst |
+| top setup at SS, 889 ps, extracted | no miss | -43.3 ps, 77 endpoints (core reset synchronizer to the counters' clock gate enables; fragment inputs -32.8 ps) | top sign-off, runs/make_signoff.rst |
+| top hold, extracted | no miss | -25.7 ps at FF (1,063 endpoints), -21.8 ps at TT (514), -12.8 ps at SS (15), fragment inputs | top sign-off, runs/make_signoff.rst |
 | top global-route overflow | none | 0 | runs/make_signoff.rst |
 | top detailed route | no marker | 0 markers, also after the full route that follows the post-route repair | runs/make_signoff.rst |
-| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 43.1 ps at SS (met); clock slew 92.8 ps at TT on 1 pin (`drain_done`) | top sign-off, runs/make_signoff.rst |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack and clocks open, electrical failed on 4 data pins over 0.32 ns at SS (worst 0.358 ns), all in signoff/pending | `signoff run signoff/wvac.toml --record` in `make signoff`, runs/make_signoff.rst |
+| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 34.8 ps at SS (met); clock slew 50.0 ps at TT (met) | top sign-off, runs/make_signoff.rst |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack open (in signoff/pending); clocks and electrical failed only on their pending rows, which no longer fail (the rows are now removed) | `signoff run signoff/wvac.toml --record`, runs/make_signoff.rst |
 | flat timing across both levels, extracted | no miss | setup -76.0 ps at SS (func, 1,542 endpoints), hold -13.8 ps at FF (func, 73), -14.3 ps at SS (shift, 15) and -98.5 ps at FF (shift, 101, `apb_prdata`) | `make flat-timing` in `make signoff`, runs/make_signoff.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
@@ -76,21 +77,21 @@ runs/top_port_buffers.rst), and a register of the core reset for each slice pair
 Open:
 
 - The slice's layout meets every limit in its sign-off (setup +4.3 ps at SS, hold +10.0 ps at FF, port
-  registers within 21.7 ps of the mean, clock slew 38.1 ps at TT), and the third and fourth whole builds repeated the
-  second build's slice exactly. Its post-route repair still times the nets that it changes without wire,
-  because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair now estimates
-  them, and the slice keeps its signed-off rounds until its next rebuild (runs/top_repair_estimate.rst).
-- The top of the fourth build ends in SIGNOFF FAIL with 26 checks passing. Its clock tree stage now splits the
-  builder's wide branch nets that drive leaf buffers, and the fragment inputs' delay cells are SLVT HB cells,
-  whose delay changes least with the corner (runs/top_branch_split.rst); the post-route repair turns HB cells
-  that its setup repair took for buffers back into buffers. Against the third build, the fragment inputs'
-  setup at SS went from -36.6 to -13.9 ps and their hold at FF from -24.7 ps (1,064 endpoints) to -16.7 ps
-  (167), and the far port registers' move left one clock pin over 60 ps at TT (92.8 ps, `drain_done`, whose
-  leaf buffer is 86 um away) where there were 12. Open: setup on the `flush_ready` fan-out to the
-  `flush_data` enables (-49.7 ps; those registers are 43.1 ps before the mean at SS, within the 44.5 ps
-  port limit, and the worst path carries three hold buffers that it shares with short paths), the remaining
-  fragment window, that clock pin, and four data pins over 0.32 ns at SS (worst 0.358 ns) whose cause was
-  not read.
+  registers within 21.7 ps of the mean, clock slew 38.1 ps at TT), and the third, fourth and fifth whole
+  builds repeated the second build's slice exactly. Its post-route repair still times the nets that it changes
+  without wire, because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair
+  now estimates them, and the slice keeps its signed-off rounds until its next rebuild
+  (runs/top_repair_estimate.rst).
+- The top of the fifth build ends in SIGNOFF FAIL with 26 checks passing; it fails only on slack, since the
+  clocks and electrical checks failed only on pending rows that no longer had a miss (now removed). The hold
+  guard keeps hold buffers off the `flush_ready` paths, `drain_done` and four counter registers moved to a
+  nearer leaf or a clone of their leaf buffer, and no clock pin (worst 50.0 ps at TT) or data pin is over its
+  slew limit. Open: setup -43.3 ps at SS (77 endpoints) from the core reset synchronizer, clocked on the late
+  east leaf, to the counters' clock gate enables on an early one, where the post-route setup repair lost 58 ps
+  on its own estimate and ended at -253.7 ps from -6.8 ps (cause not found); the fragment inputs' setup
+  (-32.8 ps) and hold (-25.7 ps at FF on 1,063 endpoints, -21.8 ps at TT), both worse than in the fourth build
+  (-13.9 and -16.7 ps), for a reason not read. A 35% slew margin in the top's post-route repair made its
+  incremental global route run over an hour without ending, and was set back to 20% (runs/make_signoff.rst).
 - The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
   capture register, with no common-path credit (the plan's *Clock tree*), and by the capture registers' offsets
   from the mean at SS and FF. Trials of a clock trunk (runs/top_clock_trunk.rst) showed that the slice feed
@@ -98,25 +99,31 @@ Open:
   clock tree stage worse and was dropped.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
-  frozen one, over twice the plan's estimate. Its layout stage on the routed slice (`make eco-slice`,
-  runs/eco_layout.rst) copies the changed cones into the database (12,041 cells added, 3,625 removed, no
-  frozen cell moved), but on placement estimates the merge stages fall to -533 ps and the bank loop to -447
-  ps against the 60 ps kept. The stage now has a repair round (merge -72.2 ps, bank loop -30.7 ps on
-  placement estimates) and a global route that ends with no overflow after rerouting the unchanged nets
-  through congested gcells; its detailed route left 117,423 violations after its first pass and was stopped
-  in its second, and its equivalence run is incomplete. On the third build's signed-off slice it stopped on pin
-  access (DRT-1231) in its third pass, with 67,481 violations after the second; the route step now routes
-  every signal net again on the ECO's guides (clock nets kept), which fell from 102,417 to 57,143 violations in
-  two passes, 11 minutes each, and was stopped, so neither form converges on this edit. No ECO layout or
-  ECO sign-off exists. `make handoff` collects the frozen design's views with a manifest and its check
-  (runs/handoff_views.rst); it ran on the third whole build, so every view there is from one build, but it
-  gives one SPEF a level rather than one a corner, and the ECO build cannot be handed off until its stages
-  write their views. The tie run stands as a second bench, since the design's bench holds the most runs
-  that it may; it does not count at a release until it joins the design's own list.
+  frozen one, over twice the plan's estimate. Edited into the routed slice in place (`make eco-slice`,
+  runs/eco_layout.rst: 12,041 cells added, 3,625 removed, no frozen cell moved), it does not route: the
+  incremental route, the full route on the ECO's guides and a full global route with the slice's reserve
+  (overflow 5,206 after 50 iterations, M3 demand about half again the slice's own) all failed to converge.
+  The fourth attempt re-places the slice from the patched RTL with the slice's own flow (`make
+  eco-slice-replace`). It routed with no violation, and its sign-off passed slack (setup and hold at every
+  corner), equivalence with the patched RTL, electrical, LVS and routing, with the merge tree keeping 11.8 ps
+  and the bank loop 61.0 ps of headroom after the change; but it failed the frozen check, because the
+  floorplan sized the core from the larger netlist (195.264 x 99.36 um instead of 187.056 x 95.04 um) and
+  every pin moved. The floorplan now holds the core at the frozen size for this build; that run has not been
+  made, so no ECO layout fits the top, the top's ECO sign-off (`make eco-top`, the frozen top on the ECO
+  slice) was not run, and the ECO is not signed off at either level. `make signoff` now builds the ECO slice
+  beside the frozen design and signs off both ECO levels after the frozen ones; no whole run of that form has
+  been made. `make handoff` collects the frozen design's views with a manifest and its check
+  (runs/handoff_views.rst); it ran on the third whole build and gives one SPEF a level rather than one a
+  corner. `HANDOFF_BUILD=eco` now takes the re-placed ECO slice and the frozen top on it (with the top's
+  views timed on the ECO slice's) and was not run. The tie run stands as a second bench, since the design's
+  bench holds the most runs that it may; it does not count at a release until it joins the design's own list.
 - `make signoff` ran whole twice, from an empty build, in 2 hours 51 and 2 hours 49 minutes on this machine (15
-  cores, three make jobs). The top's post-route repair now routes every signal net again at once, since each of its
-  incremental routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not found. Each
-  run's checkout was moved once, before the top's stage that reads the changed file (runs/make_signoff.rst).
+  cores, three make jobs). The fifth build's run, beside the ECO slice's flow at 4 threads, was stopped after 4
+  hours 18 minutes in the top's post-route repair, and its top was finished by hand from the next commit, so
+  it is not a whole run in one piece. The top's post-route repair routes every signal net again at once, since
+  each of its incremental routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not
+  found. The fourth build's checkout was moved once, before the top's stage that reads the changed file
+  (runs/make_signoff.rst).
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
