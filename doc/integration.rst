@@ -197,48 +197,51 @@ depth tie on one pixel                   earlier vector, lowest lane   lowest pr
 pixel hit only at depth ``FFFF_FFFF``    drains as all ones            drains with its word
 slice cells at synthesis                 44,794                        53,078
 slice flip-flops                         7,191                         7,447
-slice layout                             routed, SIGNOFF PASS          cones copied into an earlier
-                                                                       layout, not yet routed
-merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   -72.2 / -30.7 ps, placement
-                                                                       estimates after repair
+slice layout                             routed, SIGNOFF PASS          re-placed from the patched
+                                                                       RTL and routed; fails the
+                                                                       frozen outline and pins
+slice die                                187.056 x 95.04 um            195.264 x 99.36 um, not kept
+merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   +11.8 / +61.0 ps, extracted
+scan chain length in the slice           1,797 to 1,798                1,861 to 1,862
 =======================================  ============================  ============================
 
 The cell counts come from the record *Compare-rule ECO on the RTL*, and the layout figures from the record
-*Compare-rule ECO on the routed slice*. The edit added 12,041 cells and removed 3,625 without moving a frozen
-cell. The 256 added flip-flops are the low halves of the banks' forward registers. They are on no scan chain,
-so shift mode neither controls nor observes them. The ECO's detailed route left 117,423 violations after its
-first pass and was stopped in its second, and its equivalence run is incomplete, so no ECO layout, view or
-sign-off exists yet. Every bench run and the tie run pass on the ECO's RTL at both levels.
+*Compare-rule ECO on the routed slice*. Edited into the routed slice in place, the ECO added 12,041 cells
+without moving a frozen cell but did not route in three forms of the route. It was then re-placed from the
+patched RTL with the slice's own flow: that layout routed with no violation and met setup and hold at every
+corner in its sign-off, but its floorplan took a larger core from the larger netlist, so its outline and
+every pin differ from the frozen slice's and it does not fit the top. The flow now holds the core at the
+frozen size for the ECO; that build has not been made, so no ECO layout, view or sign-off that the top can
+take exists yet. In the re-placed form the 256 added flip-flops (the low halves of the banks' forward
+registers) are scan flops on the slice's four chains, each 64 flops longer, so the top's chains through the
+slices grow by 64 flops each. Every bench run and the tie run pass on the ECO's RTL at both levels.
 
 
 Known misses and estimates
 ==========================
 
-The slice is signed off and the top is not, so the block is not signed off. In the fourth whole build
+The slice is signed off and the top is not, so the block is not signed off. In the fifth whole build
 (record *Whole builds with make signoff*) the slice's run ends in SIGNOFF PASS. The top's ends in SIGNOFF FAIL
-on electrical (four data pins over their slew limit at SS), slack and clocks. Every miss is listed in the
-project's pending list:
+on slack (its clocks and electrical checks failed only on pending rows that no longer had a miss, since
+removed). Every miss is listed in the project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-top setup at SS                              -49.7 ps, 126 endpoints, worst from ``flush_ready`` to the
-                                             ``flush_data`` enables; fragment inputs -13.9 ps (17)
-top hold at the fragment inputs              -0.1 ps at SS, -9.5 ps at TT, -16.7 ps at FF (167
+top setup at SS                              -43.3 ps, 77 endpoints, worst from the core reset
+                                             synchronizer to the counters' clock gate enables; fragment
+                                             inputs -32.8 ps
+top hold at the fragment inputs              -12.8 ps at SS, -21.8 ps at TT, -25.7 ps at FF (1,063
                                              endpoints), in both modes
-top clock slew                               92.8 ps at TT against 60 ps, 1 of 10,548 clock pins
-                                             (``drain_done``)
-top data slew                                4 pins at SS, worst 0.358 ns against 0.32 ns
-flat timing across both levels               setup -76.0 ps at SS, hold -13.8 ps at FF (func) and -98.5 ps
-                                             (shift, on the ``apb_prdata`` outputs)
+flat timing across both levels               see the record of the fifth build
 ===========================================  ==============================================================
 
-Read against the budgets, the setup miss means that tile writeback would have to present ``flush_ready``
-about 50 ps earlier than its budget allows, and the fragment source its outputs about 14 ps earlier, and the
-hold miss that the fragment source would have to hold its outputs about 17 ps past the mean clock arrival at
-FF, until the block is mended. The fragment inputs' window is set by the 5% derate on the whole clock latency
-with no common-path credit, and by the capture registers' clock offsets from the mean, which have opposite
-signs at SS and FF (record *Wide clock branches and the fragment input window*).
+Read against the budgets, the fragment inputs' setup miss means that the fragment source would have to
+present its outputs about 33 ps earlier than its budget allows, and the hold miss that it would have to hold
+them about 26 ps past the mean clock arrival at FF, until the block is mended. The internal setup miss is not
+on a port. The fragment inputs' window is set by the 5% derate on the whole clock latency with no common-path
+credit, and by the capture registers' clock offsets from the mean, which have opposite signs at SS and FF
+(record *Wide clock branches and the fragment input window*).
 
 These figures are estimates or were not fully checked:
 
@@ -284,7 +287,8 @@ File                                  Content and how it is made
                                       slice's spine budget (``wvac_slice_interface.sdc``) and the files
                                       that they source, copied from the checkout
 ``wvac_slice_eco_start.odb``          the routed slice's final database, on which the compare-rule ECO is
-                                      applied
+                                      applied (``wvac_slice_eco.odb``, the ECO slice's final database,
+                                      in a hand-off of the ECO build)
 ``manifest.txt``                      every file above with its SHA-256, the build and the commit of the
                                       checkout
 ====================================  ====================================================================

@@ -55,13 +55,13 @@ rebuild, repair round 2        slice  sign-off       -54.1     -989      +2.3 FF
 delay cells, placed views      top    clock tree     -26.1     -78       -72.7 FF   --        --   --          top_third_pass.rst
 delay cells, routed views      top    clock tree     -0.1      -0.1      -34.0 FF   --        --   --          top_third_pass.rst
 delay cells, routed views      top    global route   -397.8    -17,155   -39.7 FF   0         --   --          top_third_pass.rst
-scaled estimate, round 1      slice  repair         -33.5     -423      -13.6 FF   --        0    --          slice_post_route_repair.rst
-scaled estimate, round 2      slice  final          -25.5     -141      +3.4 FF    0         0    --          slice_post_route_repair.rst
-scaled estimate, round 2      slice  sign-off       -25.5     -141      +3.6 FF    0         0    7,283       slice_post_route_repair.rst
-global route margin 30 ps     slice  global route   -36.1     -2,125    +5.7 FF    0         --   --          slice_post_route_repair.rst
-region lifted for repair      top    global route   -44.3     -3,700    -20.3 FF   0         --   --          top_fourth_pass.rst
-region lifted for repair      top    route          -68.2     -8,717    -37.2 FF   0         0    --          top_fourth_pass.rst
-region lifted for repair      top    sign-off       -87.6     -13,550   -25.4 FF   0         0    7,405       top_fourth_pass.rst
+scaled estimate, round 1       slice  repair         -33.5     -423      -13.6 FF   --        0    --          slice_post_route_repair.rst
+scaled estimate, round 2       slice  final          -25.5     -141      +3.4 FF    0         0    --          slice_post_route_repair.rst
+scaled estimate, round 2       slice  sign-off       -25.5     -141      +3.6 FF    0         0    7,283       slice_post_route_repair.rst
+global route margin 30 ps      slice  global route   -36.1     -2,125    +5.7 FF    0         --   --          slice_post_route_repair.rst
+region lifted for repair       top    global route   -44.3     -3,700    -20.3 FF   0         --   --          top_fourth_pass.rst
+region lifted for repair       top    route          -68.2     -8,717    -37.2 FF   0         0    --          top_fourth_pass.rst
+region lifted for repair       top    sign-off       -87.6     -13,550   -25.4 FF   0         0    7,405       top_fourth_pass.rst
 compare-rule ECO, placed       slice  placement      -580.8    -302,030  +0.9 FF    --        --   --          eco_layout.rst
 clock steps in repair          slice  sign-off       +3.5      0         +1.2 FF    0         0    7,311       slice_post_route_repair.rst
 ECO repair and global route    slice  global route   -72.2     --        +0.9 FF    0         --   --          eco_layout.rst
@@ -75,7 +75,7 @@ make signoff 39512a4           slice  sign-off       -6.3      -6.3      -0.9 FF
 make signoff 39512a4           top    global route   -28.7     -88       -36.6 FF   0         --   --          make_signoff.rst
 make signoff 39512a4           top    repair route   --        --        --         --        --   --          make_signoff.rst
 branch reach 40 um             slice  global route   -7.4      -67       +8.2 FF    0         --   --          make_signoff.rst
-threshold trim                 slice  sign-off slack +2.4      0         -0.9 FF    --        --   --          make_signoff.rst
+threshold trim                 slice  sign-off       +2.4      0         -0.9 FF    --        --   --          make_signoff.rst
 full route after repair        top    repair route   --        --        --         --        0    --          make_signoff.rst
 make signoff bf43226           slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       make_signoff.rst
 make signoff bf43226           top    sign-off       -166.0    -9,782    -30.3 FF   0         0    7,297       make_signoff.rst

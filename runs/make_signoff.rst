@@ -232,7 +232,7 @@ sign-off runs' netlists and parasitics::
 itself is not judged by its exit status.
 
 Third build (``ef37b1e``, top repair from ``4f0fa5c``)
------------------------------------------------------
+------------------------------------------------------
 
 The third build started from a fresh clone of commit ``ef37b1e`` with an empty build folder and ran
 ``make signoff`` to its end in one piece: 2 hours 51 minutes (10,255 s), every step run. It carried the
