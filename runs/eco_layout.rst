@@ -427,6 +427,10 @@ frozen slice of the fifth whole build as the ``[frozen]`` start::
         fail pins: 1357 changes: clk (was M5 93.12 94.848 93.144 95.04, is M5 97.248 99.168 97.272 99.36), ...
         fail outline: 2 changes: core (was 0.432 1.08 186.624 93.96, is 0.432 1.08 194.832 98.28), die (was 0.0 0.0 187.056 95.04, is 0.0 0.0 195.264 99.36)
 
+The run ended ``SIGNOFF FAIL wvac_slice_eco (not signed off): 27 passed; failed: frozen, goals``; the goal
+that failed is the locked die area (19,401 um2 against at most 17,800). It recorded 22,425 cells added, 12,495
+removed and 43,767 moved against the frozen slice, setup +3.1 ps and hold +5.5 ps, and 562,468 um of wire.
+
 The slice's floorplan sizes the core from the synthesized cells at 48% utilization, so the patched netlist's
 8,284 more cells gave a die of 195.264 x 99.36 um instead of the frozen 187.056 x 95.04 um, and every pin
 moved with the edges. The check found what the re-placed form had not kept; the layout does not fit the

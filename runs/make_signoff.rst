@@ -475,3 +475,23 @@ hold guard kept the ``flush_ready`` paths clean (the ``flush_data`` registers ar
 but the fragment window is worse than in the fourth build at both corners: at FF the reference register of
 the sign-off is a flush engine FIFO word clocked at 404.5 ps, and ``capture_valid`` is clocked at 471.2 ps.
 Why the capture registers sit later at FF in this build than in the fourth was not read.
+
+The project's checks on this build, run by hand from commit ``fe8ab87`` with the commands of ``make signoff``
+after the top's sign-off: ``make scan-shift`` 21 chains passed, ``make targets`` 8 passed (IR shares 1.9% VDD
+and 1.66% VSS of 3%), and ``make xcheck`` and ``make latency`` passed within ``make signoff``. ``make
+flat-timing`` failed::
+
+    mode   corner setup_wns_ps setup_tns_ps  failing  hold_wns_ps  hold_tns_ps  failing
+    func   SS            -43.3      -2297.4      361         -6.8        -28.0        8
+    shift  SS            227.8          0.0        0         -6.8        -28.0        8
+    func   FF            133.0          0.0        0        -31.5     -14623.1     1260
+    shift  FF            494.2          0.0        0        -31.5     -14623.1     1260
+    flat_timing: 10 negative slack figures and 0 runs with unclocked registers
+
+The flat mean arrival at SS is 736.8 ps against the top's 728.6 (slices 739.8 ps). With ``scan_en`` held at
+the scan flops while the shift SDC is read, the shift mode's hold figures now equal the functional ones; in
+the fourth build the shift mode's ``apb_prdata`` outputs had missed hold by 98.5 ps at FF.
+
+Not done: the setup repair's loss on the counters' clock gate enables, the fragment window (worse than in the
+fourth build at both corners), a whole ``make signoff`` in one piece with the 20% margin, and the slice's
+post-route repair with the estimate of changed nets.

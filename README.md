@@ -40,7 +40,7 @@ electrical), so the design is not signed off. Every miss is listed in signoff/pe
 | slice merge and bank-loop headroom | 60 ps each (DR-5) | +66.0 / +71.5 ps (flow, extracted, final layout) | flow's final report |
 | slice DRC, LVS | clean | clean | slice sign-off |
 | slice static IR drop | 1% (the slice's share of 3%) | VDD 0.67%, VSS 0.64% (met; estimate, 2 mW a macro) | slice sign-off |
-| top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um) (estimate) | top sign-off, runs/make_signoff.rst |
+| top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (estimate) | top sign-off and `make targets`, runs/make_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
 | top setup at SS, 889 ps, extracted | no miss | -43.3 ps, 77 endpoints (core reset synchronizer to the counters' clock gate enables; fragment inputs -32.8 ps) | top sign-off, runs/make_signoff.rst |
@@ -49,13 +49,13 @@ electrical), so the design is not signed off. Every miss is listed in signoff/pe
 | top detailed route | no marker | 0 markers, also after the full route that follows the post-route repair | runs/make_signoff.rst |
 | top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 34.8 ps at SS (met); clock slew 50.0 ps at TT (met) | top sign-off, runs/make_signoff.rst |
 | top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF FAIL with 26 checks passing (levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir among them); slack open (in signoff/pending); clocks and electrical failed only on their pending rows, which no longer fail (the rows are now removed) | `signoff run signoff/wvac.toml --record`, runs/make_signoff.rst |
-| flat timing across both levels, extracted | no miss | setup -76.0 ps at SS (func, 1,542 endpoints), hold -13.8 ps at FF (func, 73), -14.3 ps at SS (shift, 15) and -98.5 ps at FF (shift, 101, `apb_prdata`) | `make flat-timing` in `make signoff`, runs/make_signoff.rst |
+| flat timing across both levels, extracted | no miss | setup -43.3 ps at SS (func, 361 endpoints); hold -31.5 ps at FF (1,260) and -6.8 ps at SS (8), the same in func and shift | `make flat-timing`, runs/make_signoff.rst |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
 | channels | at most 10 um | widest 8.2 um (final) | `scripts/check_targets.sh` |
-| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 4.6% of all cells, 5.2% without fill (final) | `make targets` |
+| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 4.1% of all cells, 5.7% without fill (final) | `make targets` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -132,11 +132,11 @@ Open:
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
-- `make flat-timing` fails on negative slack, and failed so in the fourth build. It takes the mean clock
-  arrival over the slices' registers too (729.7 ps at SS against the top's 704.9), so its port setup is worse
-  than the top's sign-off. In shift mode it took a pclk reference register 329 ps into the pclk tree where the
-  top's sign-off took another, and its `apb_prdata` outputs miss hold by up to 98.5 ps at FF; the cause was
-  not checked.
+- `make flat-timing` fails on negative slack, and failed so in the fifth build (setup -43.3 ps at SS, hold
+  -31.5 ps at FF). It takes the mean clock arrival over the slices' registers too (736.8 ps at SS against the
+  top's 728.6), so its port budgets sit later than in the top's sign-off. In shift mode it now holds
+  `scan_en` at the scan flops while the shift SDC is read, and its shift figures equal the functional ones
+  where they were 98.5 ps worse at FF in the fourth build.
 - The top's post-route setup repair took HB cells, which the dont-use list excludes, for buffers once the
   design held SLVT HB delay cells (12 to 16 cells, one at 102.5 ps on 11 fF); why was not found, and the
   repair now turns them back (FLW 146).
