@@ -156,7 +156,9 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
     make wvac-gds            # top back end on the routed slice's views, with its post-route repair, to GDS
     make eco-source          # the compare-rule ECO's patched copy under build/eco/src
     make eco-slice-place     # the ECO's cones copied into the routed slice and placed (make eco-slice routes on)
-    make signoff             # both levels to GDS, signoff on each, and the project's own checks
+    make eco-slice-replace   # the ECO slice re-placed from the patched RTL in the frozen core, to its views
+    make eco-top             # the frozen top on the re-placed ECO slice, its GDS merged again
+    make signoff             # both levels to GDS, signoff on each, the project's own checks, and the ECO's
     make handoff             # both levels' GDS, LEF, Liberty, netlists, SPEF, SDC and the ECO's start database
     make scan-shift flat-timing targets xcheck latency   # the project's own checks
     python3 model/test_model.py
