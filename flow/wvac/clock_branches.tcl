@@ -189,3 +189,69 @@ proc move_far_leaf_registers {clock_port reach} {
   utl::info FLW 155 "$moved registers moved to a nearer leaf or a clone"
   return [lsort -unique $changed]
 }
+
+# EARLY LAUNCH
+# A register that launches a wide net into the clock gates' enables is moved to the nearest leaf
+# buffer of the ungated tree whose loads are all clock gates. Those leaves arrive one register leaf
+# earlier than the registers do, since the gated registers sit a stage further down, so the move
+# gives the register's paths that much more setup time. The hold that it takes from its short paths
+# is left to the hold repair that follows.
+proc move_to_gate_leaf {clock_port patterns reach} {
+  set design [ord::get_db_block]
+  set dbu [$design getDbUnitsPerMicron]
+  set gate_leaves {}
+  foreach net [buffer_tree [[$design findBTerm $clock_port] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![leaf_buffer [$driver getInst]]} {
+      continue
+    }
+    set gates_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gates_only 0
+      }
+    }
+    if {$gates_only} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend gate_leaves [list $net $x $y]
+    }
+  }
+  set changed {}
+  foreach pattern $patterns {
+    set found 0
+    foreach inst [$design getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      incr found
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 3 "[$inst getName] has no connected CLK pin to move"
+      }
+      lassign [sink_point $iterm] x y
+      set best ""
+      set best_distance [expr {$reach * $dbu}]
+      foreach leaf $gate_leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 4 [format "no clock gate leaf within %.0f um of %s" $reach [$inst getName]]
+      }
+      set from [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $best
+      lappend changed $from $best
+      utl::info FLW 5 [format "%s: moved from %s to the clock gate leaf %s at %.1f um" [$inst getName] \
+        [$from getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+    if {!$found} {
+      utl::error FLW 6 "no register matches the early launch pattern $pattern"
+    }
+  }
+  return [lsort -unique $changed]
+}

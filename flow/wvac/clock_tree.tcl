@@ -55,6 +55,10 @@ source flow/wvac/clock_branches.tcl
 split_wide_branches clk $clock_branch_diameter
 move_far_leaf_registers clk $far_register_reach
 
+# EARLY RESET LAUNCH
+# See early_launch_registers in the block's cts.tcl.
+move_to_gate_leaf clk $early_launch_registers $far_register_reach
+
 # SLICE CLOCK FEED
 # The feed is built by hand: a root buffer beside the clk port, a buffer for each pair in the spine
 # between its two slices' clock pins, and a leaf buffer beside each pin. The tree builder could not

@@ -13,6 +13,17 @@ set far_register_buffer BUFx8_ASAP7_75t_R
 # Branch nets that drive leaf buffers are split where their loads spread wider than this (um).
 set clock_branch_diameter 40
 
+# EARLY RESET LAUNCH
+# The core reset synchronizer's output stage drives the synchronous reset of the top and, through the
+# counters' enables, their four clock gates at the east edge. The gates hang on the early leaves of the
+# ungated tree, and the synchronizer, placed in the west region, on a register leaf: in the fifth whole
+# build it was clocked at 798 ps and the gates at 565 ps at SS, and the top missed setup by 43.3 ps on
+# these paths (77 endpoints), the worst of its misses. The nearest clock gate leaf (clkbuf_leaf_41_clk,
+# 6 um away in that build) arrived about 115 ps before its register leaf, so the output stage is moved
+# to such a leaf. The first stage stays on its register leaf; the path between the two is the
+# synchronizer's own and has the period less about 115 ps to spare.
+set early_launch_registers {u_core_reset_sync.u_sync.stage2*}
+
 # CLOCK GATE CLONES
 # Each clock gate is split by location into ICGx4 clones of at most 32 registers, as in the slice.
 # Left whole, the capture gates in the west region hung on a leaf whose wires ran some 250 ps, so
