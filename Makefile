@@ -158,8 +158,8 @@ SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets 
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # Three jobs let the top's floorplan and placement run beside the slice's back end, and the slice's
-# sign-off beside the top's back end; a fourth builds the re-placed ECO slice from the start, at its own
-# 4 threads. Each job pins its own thread count.
+# sign-off beside the top's back end; a fourth builds the re-placed ECO slice once the slice's sign-off
+# has ended, at its own 6 threads beside the top's back end at 8. Each job pins its own thread count.
 SIGNOFF_JOBS ?= 4
 # The slice's run goes beside the top's back end at 8 threads; the top's runs when nothing else does.
 SIGNOFF_CORES_wvac_slice ?= 6

@@ -192,7 +192,7 @@ eco-slice: $(ECO_SLICE)/reports/eco_timing_after.txt
 # folder of its own, and its sessions are pinned at ECO_FLOW_THREADS.
 .PHONY: eco-slice-replace
 ECO_FLOW := $(ECO_DIR)/replace
-ECO_FLOW_THREADS ?= 4
+ECO_FLOW_THREADS ?= 6
 ECO_FLOW_SLICE := $(ECO_FLOW)/wvac_slice
 ECO_FLOW_FILES := $(addprefix $(ECO_FLOW_SLICE)/6_final,.odb .gds .v .spef) \
   $(addprefix $(ECO_FLOW_SLICE)/views/wvac_slice,.lef _SS.lib _TT.lib _FF.lib)
