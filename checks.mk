@@ -52,3 +52,12 @@ flat-timing: $(LIB_DIR)/.expanded
 
 flat-timing-selftest: $(LIB_DIR)/.expanded
 	LIB_DIR=$(LIB_DIR) scripts/flat_timing.sh --selftest --out $(FLAT_OUT) $(FLAT_OPTIONS) $(FLAT_TOP) $(FLAT_SLICE)
+
+# FRAGMENT INPUT WINDOW (a report, not a check)
+# Hold at FF and setup at SS of each fragment capture register on the routed top, and how many hold
+# misses have the setup room that a delay cell takes (scripts/input_window.tcl).
+.PHONY: input-window
+input-window: $(LIB_DIR)/.expanded
+	@mkdir -p $(BUILD)/checks
+	$(TOP_BACKEND_ENV) THREADS=4 WINDOW_REPORT=$(BUILD)/checks/input_window.txt \
+	  openroad -no_init -exit -threads 4 scripts/input_window.tcl
