@@ -48,10 +48,11 @@ $(LIB_DIR)/.expanded:
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns when the
-# content of an input changes and not when only its date does.
+# content of an input changes and not when only its date does. A stage that reads a setting from the
+# environment names it in STAMP_SETTINGS, which is empty where the setting is unset.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "THREADS=$(THREADS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "THREADS=$(THREADS)$(STAMP_SETTINGS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -115,6 +116,8 @@ endef
 
 $(eval $(call block_rules,wvac_slice))
 $(eval $(call block_rules,wvac))
+# The slice's floorplan holds the core at SLICE_CORE_UM where a build names it (the re-placed ECO).
+$(BUILD)/wvac_slice/stamps/floorplan: private STAMP_SETTINGS = $(if $(SLICE_CORE_UM), SLICE_CORE_UM=$(SLICE_CORE_UM))
 
 # SLICE VIEWS FOR THE TOP
 # Abstract and slow timing model of the placed slice, for an early top.
