@@ -3,6 +3,22 @@
 # repair, so the routed top is repaired once more on its extracted parasitics, as the slice is. Its
 # clock leaves are left whole, because the port registers' tree points are balanced by hand.
 set repair_setup_margin 5
+# The setup step is skipped. In the fifth and sixth whole builds it ended worse on its own estimate
+# than it began (-34.0 to -96.0 ps and -39.8 to -52.6 ps for clk at SS), and the routed top after it
+# worse than before the repair (-43.3 and -66.9 ps). Its log is consistent with moves that it tries
+# and takes back leaving the nets that they touched on their placement estimate instead of their
+# extracted wires (the sixth build's trace came back to the same 23 resized and 8 inserted cells at
+# -23.4 and later at -56.5 ps), a limit of the resizer after routing (OpenROAD issue 6065). The slew
+# and hold steps still run.
+set repair_post_route_setup 0
+rename repair_timing post_route_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args && !$::repair_post_route_setup} {
+    utl::info FLW 7 "post-route setup repair skipped (repair_post_route_setup 0)"
+    return
+  }
+  post_route_repair_timing {*}$args
+}
 # The design step keeps a margin below the slew limit for the route that follows. In the fourth
 # whole build the full route after the repair lengthened some unchanged nets by up to half (the scan
 # hop from issue_vector[710], 14.2 to 21.2 fF; the spine net after place14236, 47.0 to 59.4 fF), and
