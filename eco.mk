@@ -229,3 +229,16 @@ $(addprefix $(ECO_TOP)/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef
 	  MACRO_GDS="$(ECO_FLOW_SLICE)/6_final.gds" $(TIME) -o $(ECO_TOP)/logs/6_gds.time $(PYTHON_EXE) flow/lib/gds.py \
 	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_gds.log; exit 1; }
 eco-top: $(ECO_TOP)/6_final.gds
+
+# FROZEN TOP, OWN CHECK
+# The ECO changes nothing of the top's own layout, so the ECO top's database is the frozen top's,
+# copied, and the sign-off's frozen check stops on it ("frozen.start is the final layout itself")
+# instead of comparing. This check stands in while that item is pending: the ECO top's database,
+# DEF, netlists and parasitics are byte for byte the frozen top's. It fails on a missing or differing
+# file.
+.PHONY: eco-top-frozen
+ECO_TOP_FROZEN_FILES := 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef
+eco-top-frozen:
+	@for file in $(ECO_TOP_FROZEN_FILES); do \
+	  cmp $(BUILD)/wvac/$$file $(ECO_TOP)/$$file || { echo "eco-top-frozen: $$file differs from the frozen top's or is missing" >&2; exit 1; }; \
+	done; echo "eco-top-frozen: $(words $(ECO_TOP_FROZEN_FILES)) files equal to the frozen top's"

@@ -39,18 +39,18 @@ wvac_slice_eco,bench_cycles,3170
 wvac_slice_eco,bench_drain_beats_per_cycle,1
 wvac_slice_eco,bench_steady_end_ns,2404.3
 wvac_slice_eco,bench_steady_start_ns,356.934
-wvac_slice_eco,cell_area_um2,8324.92
-wvac_slice_eco,core_area_um2,18895.7
-wvac_slice_eco,die_area_um2,19401.4
-wvac_slice_eco,eco_cells_added,22425
-wvac_slice_eco,eco_cells_moved,43767
-wvac_slice_eco,eco_cells_removed,12495
+wvac_slice_eco,cell_area_um2,8324.68
+wvac_slice_eco,core_area_um2,17293.5
+wvac_slice_eco,die_area_um2,17777.8
+wvac_slice_eco,eco_cells_added,22351
+wvac_slice_eco,eco_cells_moved,43850
+wvac_slice_eco,eco_cells_removed,12186
 wvac_slice_eco,excepted_endpoints,0
 wvac_slice_eco,exceptions,4
-wvac_slice_eco,hold_slack_ns,0.005514
+wvac_slice_eco,hold_slack_ns,0.007601
 wvac_slice_eco,period_ns,0.889
-wvac_slice_eco,power_mw,89.8934
-wvac_slice_eco,setup_slack_ns,0.003125
+wvac_slice_eco,power_mw,89.9041
+wvac_slice_eco,setup_slack_ns,0.00131
 wvac_slice_eco,synth_cells,53070
 wvac_slice_eco,timed_endpoints,31958
-wvac_slice_eco,wire_length_um,562468
+wvac_slice_eco,wire_length_um,544546
