@@ -110,3 +110,21 @@ wrote the top's three timing models and its abstract (one session a corner) and 
 
 Every view in this folder comes from one build. The SPEF of each level is the flow's single extraction, not
 one for each corner, and the ECO build has no views yet.
+
+Hand-off of the ECO build
+-------------------------
+
+``make handoff HANDOFF_BUILD=eco ECO_FLOW_THREADS=6`` ran in the checkout of the re-placed ECO slice in the
+frozen core (commit ``3015c96``, whose only uncommitted change was the ``runs/signoff.csv`` of its sign-off),
+with the fifth build's slice and top linked into its build folder as the frozen design. It checked that
+the ECO slice's stages were up to date without running any, wrote the ECO top's abstract and its three
+timing models on the ECO slice's views (one session a corner, 69 to 89 seconds each) and collected both
+levels in 4 minutes 5 seconds (2.1 GB at most)::
+
+    INFO  handoff      build/handoff/manifest.txt: 23 files, commit 3015c969cedd54341387ee3f0c936ab5e7509067 with uncommitted changes
+    PASS  handoff      23 files present, not empty and as hashed, build eco, commit 3015c969cedd54341387ee3f0c936ab5e7509067 with uncommitted changes
+
+The slice's views, netlist, SPEF, GDS and database (``wvac_slice_eco.odb``) are the ECO slice's, and the top's
+database, netlist and SPEF are the fifth build's frozen top, whose GDS holds the ECO slice's layout. The SPEF
+of each level is still the flow's single extraction. The ECO top is not signed off (runs/eco_layout.rst), so
+this folder is not a release.
