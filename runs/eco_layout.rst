@@ -446,6 +446,99 @@ it, so whether the ECO then routes and meets timing in the frozen outline is not
 malformed value (FLW 158) has not been seen to fire, and the value is set in ``eco.mk``, which the flow's
 stamps do not hash, so changing it alone does not rerun the ECO's floorplan.
 
+Re-placed ECO in the frozen core
+--------------------------------
+
+``make eco-slice-replace ECO_FLOW_THREADS=6`` ran once more, in a fresh clone of commit ``3015c96`` (whose
+ECO and flow files are those of ``eaf996e``, where 6 threads became the default), in an empty build folder,
+with the core held at the frozen slice's 186.192 x 92.88 um. It ran beside the sixth, partial build of the
+top (runs/top_reset_launch.rst), and took 4 hours 0 minutes (10.4 GB at most). The floorplan logged ``core
+held at 186.192 92.88 um, where the cells at 48% would take 194.400 x 97.200 um``, and its die and 1,359
+pin shapes were read back equal to the frozen slice's. The four scan chains hold 1,861 to 1,862 flops each,
+as in the earlier re-placed run. Flow reports (setup at SS, hold at FF, ps):
+
+==========================  ========  ========  ==========  ========  ==========
+Stage                       clk       merge     bank loop   hold FF   cells
+==========================  ========  ========  ==========  ========  ==========
+placement                   +9.2      +63.2     +66.8       --        56,620
+clock tree                  -29.8     +53.9     +59.8       --        64,907
+global route, repaired      -27.3     +34.7     +56.8       +3.2      --
+detailed route (extracted)  -72.5     +17.7     +55.4       +1.3      --
+post-route repair, round 1  +5.0      +41.9     +63.5       +5.7      --
+round 2, before / after     -27.3 /   +25.0 /   +62.1 /     +3.2 /    --
+                            +5.0      +65.1     +66.4       +7.1
+final (extracted)           +3.4      +22.7     +66.6       +8.2      --
+==========================  ========  ========  ==========  ========  ==========
+
+The placement filled 54% of the core (9,293 um2 of cells), 59% after the clock tree. The detailed route
+ended with no violation in eight passes (19,664, 3,587, 3,006, 101, 29, 1, 1, 0), 542,695 um of wire, in 69
+minutes at 10.1 GB. Round 1 of the post-route repair inserted 112 slew buffers in 98 nets and 920 hold
+buffers and resized 658 cells (583 in threshold voltage); its route stopped twice on pin access (exit 3,
+one and two unchanged nets losing their wires) and ended on the third attempt with no marker. Round 2
+inserted 6 slew buffers and 461 hold buffers and resized 263 cells; its route ended at once. The final
+layout has 544,546 um of wire. The merge tree keeps 22.7 ps of headroom at the end, against 65.1 ps after
+the second round's repair on its estimate: the full route after the repair gave back 42 ps there, where
+the earlier, larger run lost 53 ps the same way; the bank loop keeps 66.6 ps. Both stay within the 60 ps
+that the plan kept for this change (DR-5) against the frozen slice's +66.0 and +71.5 ps.
+
+Its sign-off (``signoff run -j 6 signoff/wvac_slice_eco.toml --record``, 39 minutes, 8.6 GB, beside the
+ECO top's)::
+
+    PASS  frozen       4 of 4 items passed, 394 s
+    PASS  slack        36 of 36 items passed, 812 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... synth_cells=53070 die_area_um2=17778 ... setup_slack_ns=0.00131 hold_slack_ns=0.007601
+      ... eco_cells_added=22351 eco_cells_removed=12186 eco_cells_moved=43850
+    SIGNOFF PASS wvac_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence with the resynthesized patched RTL, the RTL proof, LVS, DRC on sampled windows, routing,
+electrical, IR, bench, coverage, mutants and gate simulation passed. Setup slack at sign-off is +1.3 ps
+and hold +7.6 ps; the ECO slice's abstract is the same text as the frozen slice's, so ``make eco-top``
+noted no difference.
+
+ECO top
+-------
+
+``make eco-top`` copied the fifth build's top (database, DEF, netlists and SPEF) and merged its GDS with the
+ECO slice's in 59 seconds; ``signoff run -j 6 signoff/wvac_eco.toml --record`` then ran on it::
+
+    ERROR frozen       0 of 1 items passed, 58 s
+        error run: frozen.start is the final layout itself
+
+The rest of the run::
+
+    FAIL  electrical   11 of 13 items passed, 1396 s
+        fail slew/func/SS: 12 pins over; worst place14746/Y 0.352 ns (at most 0.32), place13790/Y 0.3443 ns (at most 0.32)
+    FAIL  slack        23 of 30 items passed, 1400 s
+        fail setup/func/SS: -0.043288 ns (at least 0), u_core_reset_sync.u_sync.stage2$_DFF_P_/QN to u_counters.g_gate[3].u_gate.u_icg/ENA; 77 of 26349 endpoints miss
+        fail hold/func/FF: -0.025702 ns (at least 0), frag_valid to u_input_station.capture_valid$_DFF_P_/D; 1063 of 26338 endpoints miss
+
+Every other check that had ended when this record was written passed (equivalence, the RTL proof, LVS,
+routing, IR, clocks, bench, coverage, mutants, gate simulation among them); the DRC on sampled windows was
+still running.
+
+The slack misses are the fifth build's top's own, to the picosecond, so the ECO slice's views changed no
+timing path that fails. The slew misses are new: the same top on the frozen slice's views had no data pin
+over the limit, so the ECO slice's Liberty loads some of the top's nets more than the frozen slice's does
+(which pins was not read). Resizing those 12 drivers is a change of the top's netlist, which the frozen
+table keeps; it was not made.
+
+The frozen check compares the final layout with its start, and the ECO top's database is the frozen top's
+own, copied, since the ECO lies wholly inside the slice; the check stops on that instead of finding every
+kept item unchanged. Its item stays in ``signoff/pending`` as a ``tool:`` row, and ``make eco-top-frozen``
+stands in: it compares the ECO top's database, DEF, netlists and SPEF with the frozen top's byte for byte
+(``eco-top-frozen: 5 files equal to the frozen top's``), and failed once on a copy whose SPEF had one more
+line (``eco-top-frozen: 6_final.spef differs from the frozen top's or is missing``).
+
+Not run on the ECO
+------------------
+
+- ``make signoff`` in one piece with the ECO steps; the slice, the ECO slice and the ECO top ran here as
+  separate commands in separate build folders.
+- Flat timing, scan shift, targets and IR shares on the ECO build.
+- The ECO top on a top built again at the commits after the fifth build.
+
+
 Run times
 ---------
 

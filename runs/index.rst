@@ -101,6 +101,15 @@ make signoff 999c706           top    repair         --        --        --     
 top repair from fe8ab87        top    sign-off       -43.3     -550      -25.7 FF   0         0    7,397       make_signoff.rst
 re-placed ECO                  slice  route          -45.7     -9,881    +2.5 FF    0         0    --          eco_layout.rst
 re-placed ECO                  slice  final          +3.1      0         +5.6 FF    0         --   --          eco_layout.rst
+fragment input window          top    final          --        --        -25.0 FF   --        --   --          top_input_window.rst
+early reset launch             top    clock tree     +0.6      0         -1.3 FF    --        --   --          top_reset_launch.rst
+early reset launch             top    global route   -7.3      -101      -21.5 FF   0         --   --          top_reset_launch.rst
+early reset launch             top    final          -66.9     -5,688    -33.1 FF   0         0    --          top_reset_launch.rst
+no post-route setup step       top    final          -38.7     --        -34.8 FF   0         0    --          top_reset_launch.rst
+ECO in the frozen core         slice  route          -72.5     -14,198   +1.3 FF    0         0    --          eco_layout.rst
+ECO in the frozen core         slice  final          +3.4      0         +8.2 FF    0         --   --          eco_layout.rst
+ECO in the frozen core         slice  sign-off       +1.3      0         +7.6 FF    0         0    8,325       eco_layout.rst
+ECO top on the ECO slice       top    sign-off       -43.3     -550      -25.7 FF   0         0    --          eco_layout.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
@@ -110,7 +119,11 @@ the second) and no routed database was kept; the second pass routed with no mark
 figures are the sign-off run's (hold at FF), its DRC count the kit's deck, and its area the cell area. The
 fifth build's top repair row stopped in the incremental global route after an hour (35% slew margin); the
 next row is its repair, final stage and sign-off from commit ``fe8ab87`` on the same routed database. The
-re-placed ECO's rows are the flow's reports.
+re-placed ECO's rows are the flow's reports. The sixth, partial build's rows (early reset launch) are the
+flow's reports, from the fifth build's placement; its clock-tree row's hold is the fragment inputs'. The row
+without the post-route setup step is the same routed database repaired again, and its WNS is the fragment
+inputs' (clk -27.7 ps, TNS -717.6 ps). The ECO slice rows in the frozen core are the flow's reports up to
+its sign-off row.
 
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.

@@ -23,6 +23,14 @@ post-route repair, final stage, GDS, sign-off and the layout checks were run fro
 the margin back to 20%. The slice is signed off (SIGNOFF PASS); the top is not (SIGNOFF FAIL, on slack and
 electrical), so the design is not signed off. Every miss is listed in signoff/pending.
 
+Since then (runs/top_reset_launch.rst, runs/eco_layout.rst): a sixth, partial build of the top from the fifth
+build's placement (commits `9f15163` and `dc01476`) met the reset path that was the top's worst miss, and
+showed that the top's post-route setup step lost slack (its flow report read -66.9 ps with the step and
+-27.7 ps without it, on the same routed database); its sign-off was started but is not in this table. The
+compare-rule ECO slice, re-placed in the frozen core (clone of commit `3015c96` with 6 threads, the default
+of `eaf996e`), is signed off (SIGNOFF PASS wvac_slice_eco); the ECO top, the fifth build's top on it, is not. The table's
+ECO rows rest on the ECO's patched copy of the RTL.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | aligned vectors per cycle | at least 1.0 | 1.0 | `signoff run signoff/wvac.toml --only bench`, `+test=workload` |
@@ -43,6 +51,9 @@ electrical), so the design is not signed off. Every miss is listed in signoff/pe
 | top static IR drop | 2% (the top's share of 3%) | VDD 1.24%, VSS 1.03% with the second grid (M7 2.16 um over the slices, M8 5.4 um); with the slice's 0.67% and 0.64%, 1.9% and 1.66% of the 3% in all (estimate) | top sign-off and `make targets`, runs/make_signoff.rst |
 | slice clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 21.7 ps at SS (met); clock slew 38.1 ps at TT (met) | slice sign-off, runs/make_signoff.rst |
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
+| ECO slice full sign-off, frozen core | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen ports, pins, pin order and outline kept; setup +1.3 ps, hold +7.6 ps; die 17,778 um2) | `signoff run signoff/wvac_slice_eco.toml --record`, runs/eco_layout.rst |
+| ECO slice merge and bank-loop headroom after the change | within the 60 ps kept (DR-5) | +22.7 / +66.6 ps (flow, extracted, final layout; estimate) | runs/eco_layout.rst |
+| ECO top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: the frozen top's slack misses as above, 12 slew pins over 0.32 ns at SS (worst 0.352 ns), and the frozen check stops on a database equal to its start (tool row; `make eco-top-frozen` passes) | `signoff run signoff/wvac_eco.toml --record`, runs/eco_layout.rst |
 | top setup at SS, 889 ps, extracted | no miss | -43.3 ps, 77 endpoints (core reset synchronizer to the counters' clock gate enables; fragment inputs -32.8 ps) | top sign-off, runs/make_signoff.rst |
 | top hold, extracted | no miss | -25.7 ps at FF (1,063 endpoints), -21.8 ps at TT (514), -12.8 ps at SS (15), fragment inputs | top sign-off, runs/make_signoff.rst |
 | top global-route overflow | none | 0 | runs/make_signoff.rst |
@@ -67,7 +78,8 @@ Closed: the specification and reference model, the RTL of both levels at full si
 both levels, the slice's flow from synthesis to a routed, filled GDS that signs off (SIGNOFF PASS), the
 top's flow from synthesis through detailed routing to its GDS (merged with the routed slice's layout), with no routing marker, the floorplan and scan check, the
 scan shift simulation, the layout target checks, the X check, the latency check, a whole `make signoff` from
-an empty build, and CI.
+an empty build, the compare-rule ECO's slice re-placed in the frozen core to SIGNOFF PASS, the ECO build's
+hand-off views, and CI.
 
 The RTL is frozen at commit `4a80365`. Its last two changes were called for by the top's runs: a register for the
 counters' events beside them (the BUBBLES path missed setup by 183.8 ps after the top's clock tree,
@@ -82,41 +94,43 @@ Open:
   without wire, because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair
   now estimates them, and the slice keeps its signed-off rounds until its next rebuild
   (runs/top_repair_estimate.rst).
-- The top of the fifth build ends in SIGNOFF FAIL with 26 checks passing; it fails only on slack, since the
-  clocks and electrical checks failed only on pending rows that no longer had a miss (now removed). The hold
-  guard keeps hold buffers off the `flush_ready` paths, `drain_done` and four counter registers moved to a
-  nearer leaf or a clone of their leaf buffer, and no clock pin (worst 50.0 ps at TT) or data pin is over its
-  slew limit. Open: setup -43.3 ps at SS (77 endpoints) from the core reset synchronizer, clocked on the late
-  east leaf, to the counters' clock gate enables on an early one, where the post-route setup repair lost 58 ps
-  on its own estimate and ended at -253.7 ps from -6.8 ps (cause not found); the fragment inputs' setup
-  (-32.8 ps) and hold (-25.7 ps at FF on 1,063 endpoints, -21.8 ps at TT), both worse than in the fourth build
-  (-13.9 and -16.7 ps), for a reason not read. A 35% slew margin in the top's post-route repair made its
-  incremental global route run over an hour without ending, and was set back to 20% (runs/make_signoff.rst).
-- The fragment inputs' window is set by the 5% derate on the whole clock latency, on both the reference and the
-  capture register, with no common-path credit (the plan's *Clock tree*), and by the capture registers' offsets
-  from the mean at SS and FF. Trials of a clock trunk (runs/top_clock_trunk.rst) showed that the slice feed
-  bounds the top's latency at about 580 ps at the clock tree stage; a BUFx4 at each fragment pin made the
-  clock tree stage worse and was dropped.
+- The top of the fifth build ends in SIGNOFF FAIL with 26 checks passing, on slack alone: setup -43.3 ps at
+  SS (77 endpoints, core reset synchronizer to the counters' clock gate enables) and hold on the fragment
+  inputs (-25.7 ps at FF on 1,063 endpoints, -21.8 ps at TT). No clock or data pin is over its slew limit, and
+  port registers stand within 34.8 ps of the mean. Since that build, the clock tree stage moves the
+  synchronizer's output stage to the nearest clock gate leaf (FLW 5), about 115 ps earlier; in a sixth,
+  partial build from the same placement (runs/top_reset_launch.rst) that path met setup by 16.4 ps. The same
+  build's post-route setup step then lost 27 ps on the `flush_ready` fan-out to `flush_data` (flow's final
+  report -66.9 ps), consistent with the resizer timing the nets that its undone moves touched on their
+  placement estimate (OpenROAD issue 6065). With the step skipped (commit `dc01476`, a trial) the same routed
+  database ended at -27.7 ps for `clk` and -38.7 ps on the fragment inputs at SS, and -34.8 ps of hold at FF.
+  Its sign-off was started in this state and its figures are not in this README; no whole build has run at
+  `dc01476`.
+- The fragment inputs' window is shut by construction (runs/top_input_window.rst, `make input-window`): the
+  capture and reference registers part at `clkbuf_0_clk`, and the capture branch's routed stage is mostly
+  wire (`clknet_1_0_0_clk` 27.1 fF and 2.87 kohm, against 12.9 fF and 1.32 kohm on its twin), so the capture
+  registers move 34.6 ps against the reference between SS and FF, and the 5% derate acts on both latencies.
+  497 of the 1,016 hold misses at FF have no setup room at SS for a delay cell, so more delay cells cannot
+  close them. A west branch whose delay is in cells, or a route of the tree's upper nets ahead of the spine's
+  buses, is the next thing to try; trials of a clock trunk (runs/top_clock_trunk.rst) showed that the slice
+  feed bounds the top's latency at about 580 ps at the clock tree stage.
 - The compare-rule ECO exists as patches with a patched copy and passes every bench run and the tie run at
   both levels (runs/eco_bench.rst, runs/eco_ties.rst). Its synthesized slice has 8,284 more cells than the
-  frozen one, over twice the plan's estimate. Edited into the routed slice in place (`make eco-slice`,
-  runs/eco_layout.rst: 12,041 cells added, 3,625 removed, no frozen cell moved), it does not route: the
-  incremental route, the full route on the ECO's guides and a full global route with the slice's reserve
-  (overflow 5,206 after 50 iterations, M3 demand about half again the slice's own) all failed to converge.
-  The fourth attempt re-places the slice from the patched RTL with the slice's own flow (`make
-  eco-slice-replace`). It routed with no violation, and its sign-off passed slack (setup and hold at every
-  corner), equivalence with the patched RTL, electrical, LVS and routing, with the merge tree keeping 11.8 ps
-  and the bank loop 61.0 ps of headroom after the change; but it failed the frozen check, because the
-  floorplan sized the core from the larger netlist (195.264 x 99.36 um instead of 187.056 x 95.04 um) and
-  every pin moved. The floorplan now holds the core at the frozen size for this build; that run has not been
-  made, so no ECO layout fits the top, the top's ECO sign-off (`make eco-top`, the frozen top on the ECO
-  slice) was not run, and the ECO is not signed off at either level. `make signoff` now builds the ECO slice
-  beside the frozen design and signs off both ECO levels after the frozen ones; no whole run of that form has
-  been made. `make handoff` collects the frozen design's views with a manifest and its check
-  (runs/handoff_views.rst); it ran on the third whole build and gives one SPEF a level rather than one a
-  corner. `HANDOFF_BUILD=eco` now takes the re-placed ECO slice and the frozen top on it (with the top's
-  views timed on the ECO slice's) and was not run. The tie run stands as a second bench, since the design's
-  bench holds the most runs that it may; it does not count at a release until it joins the design's own list.
+  frozen one, over twice the plan's estimate. Edited into the routed slice in place (`make eco-slice`), it
+  did not route in three attempts (runs/eco_layout.rst). Re-placed from the patched RTL with the slice's own
+  flow in the frozen core (`make eco-slice-replace`, 4 hours at 6 threads), it signs off: SIGNOFF PASS
+  wvac_slice_eco with 29 checks, the frozen ports, pins, pin order and outline kept, setup +1.3 ps and hold
+  +7.6 ps, the merge tree keeping 22.7 ps and the bank loop 66.6 ps of headroom after the change. The ECO
+  top (`make eco-top`: the fifth build's top on the ECO slice, its GDS merged again) ends in SIGNOFF FAIL: the
+  frozen top's own slack misses, 12 slew pins over 0.32 ns at SS (worst 0.352 ns) that the ECO slice's
+  views cause on the top's nets and that resizing their drivers in the top would mend, and a frozen check
+  that stops on a database equal to its start (a `tool:` row in signoff/pending; `make eco-top-frozen`
+  stands in and finds the top's files byte for byte the frozen top's). `make handoff HANDOFF_BUILD=eco`
+  built the ECO build's 23 views with its manifest check passing (runs/handoff_views.rst). `make signoff`
+  builds the ECO slice after the frozen slice's sign-off and signs off both ECO levels; no whole run of that
+  form has been made, and no release is possible while the ECO top fails. The tie run stands as a second
+  bench, since the design's bench holds the most runs that it may; it does not count at a release until it
+  joins the design's own list.
 - `make signoff` ran whole twice, from an empty build, in 2 hours 51 and 2 hours 49 minutes on this machine (15
   cores, three make jobs). The fifth build's run, beside the ECO slice's flow at 4 threads, was stopped after 4
   hours 18 minutes in the top's post-route repair, and its top was finished by hand from the next commit, so
@@ -158,6 +172,8 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
     make eco-slice-place     # the ECO's cones copied into the routed slice and placed (make eco-slice routes on)
     make eco-slice-replace   # the ECO slice re-placed from the patched RTL in the frozen core, to its views
     make eco-top             # the frozen top on the re-placed ECO slice, its GDS merged again
+    make eco-top-frozen      # stands in for the ECO top's frozen check: its files equal the frozen top's
+    make input-window        # report: hold at FF and setup at SS of each fragment capture register
     make signoff             # both levels to GDS, signoff on each, the project's own checks, and the ECO's
     make handoff             # both levels' GDS, LEF, Liberty, netlists, SPEF, SDC and the ECO's start database
     make scan-shift flat-timing targets xcheck latency   # the project's own checks
