@@ -198,23 +198,30 @@ pixel hit only at depth ``FFFF_FFFF``    drains as all ones            drains wi
 slice cells at synthesis                 44,794                        53,078
 slice flip-flops                         7,191                         7,447
 slice layout                             routed, SIGNOFF PASS          re-placed from the patched
-                                                                       RTL and routed; fails the
-                                                                       frozen outline and pins
-slice die                                187.056 x 95.04 um            195.264 x 99.36 um, not kept
-merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   +11.8 / +61.0 ps, extracted
+                                                                       RTL in the frozen core,
+                                                                       routed, SIGNOFF PASS
+slice die                                187.056 x 95.04 um            187.056 x 95.04 um, kept
+slice abstract (LEF)                     as handed over                the same text
+merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   +22.7 / +66.6 ps, extracted
+slice setup and hold at sign-off         +4.3 / +10.0 ps               +1.3 / +7.6 ps
+top on the slice's views                 SIGNOFF FAIL (slack)          SIGNOFF FAIL (slack, 12 slew
+                                                                       pins, frozen check)
 scan chain length in the slice           1,797 to 1,798                1,861 to 1,862
 =======================================  ============================  ============================
 
 The cell counts come from the record *Compare-rule ECO on the RTL*, and the layout figures from the record
-*Compare-rule ECO on the routed slice*. Edited into the routed slice in place, the ECO added 12,041 cells
-without moving a frozen cell but did not route in three forms of the route. It was then re-placed from the
-patched RTL with the slice's own flow: that layout routed with no violation and met setup and hold at every
-corner in its sign-off, but its floorplan took a larger core from the larger netlist, so its outline and
-every pin differ from the frozen slice's and it does not fit the top. The flow now holds the core at the
-frozen size for the ECO; that build has not been made, so no ECO layout, view or sign-off that the top can
-take exists yet. In the re-placed form the 256 added flip-flops (the low halves of the banks' forward
-registers) are scan flops on the slice's four chains, each 64 flops longer, so the top's chains through the
-slices grow by 64 flops each. Every bench run and the tie run pass on the ECO's RTL at both levels.
+*Compare-rule ECO on the routed slice*, sections *Re-placed ECO in the frozen core* and *ECO top*. Edited into
+the routed slice in place, the ECO added 12,041 cells without moving a frozen cell but did not route in three
+forms of the route. It was then re-placed from the patched RTL with the slice's own flow, with the core held
+at the frozen size: that layout keeps the frozen slice's ports, pin shapes, pin order and outline, and signs
+off (SIGNOFF PASS). Its abstract is the same text as the frozen slice's, so the top's floorplan and routes over
+the slices stand. On the ECO slice's timing views the top keeps its own slack misses, and 12 of its nets go
+over the slew limit at SS (worst 0.352 ns), which resizing their drivers in the top would mend; that change
+has not been made, so the ECO top is not signed off. In the re-placed form the 256 added flip-flops (the low
+halves of the banks' forward registers) are scan flops on the slice's four chains, each 64 flops longer, so
+the top's chains through the slices grow by 64 flops each. Every bench run and the tie run pass on the ECO's
+RTL at both levels. The ECO build's hand-off (``make handoff HANDOFF_BUILD=eco``) hands over the ECO slice's
+database as ``wvac_slice_eco.odb``.
 
 
 Known misses and estimates
