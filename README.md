@@ -26,7 +26,8 @@ electrical), so the design is not signed off. Every miss is listed in signoff/pe
 Since then (runs/top_reset_launch.rst, runs/eco_layout.rst): a sixth, partial build of the top from the fifth
 build's placement (commits `9f15163` and `dc01476`) met the reset path that was the top's worst miss, and
 showed that the top's post-route setup step lost slack (its flow report read -66.9 ps with the step and
--27.7 ps without it, on the same routed database); its sign-off was started but is not in this table. The
+-27.7 ps without it, on the same routed database); that layout's sign-off reads setup -39.1 ps (fragment
+inputs, 239 endpoints), hold -35.1 ps at FF and two data pins over the slew limit, and is not in this table. The
 compare-rule ECO slice, re-placed in the frozen core (clone of commit `3015c96` with 6 threads, the default
 of `eaf996e`), is signed off (SIGNOFF PASS wvac_slice_eco); the ECO top, the fifth build's top on it, is not. The table's
 ECO rows rest on the ECO's patched copy of the RTL.
@@ -104,8 +105,9 @@ Open:
   report -66.9 ps), consistent with the resizer timing the nets that its undone moves touched on their
   placement estimate (OpenROAD issue 6065). With the step skipped (commit `dc01476`, a trial) the same routed
   database ended at -27.7 ps for `clk` and -38.7 ps on the fragment inputs at SS, and -34.8 ps of hold at FF.
-  Its sign-off was started in this state and its figures are not in this README; no whole build has run at
-  `dc01476`.
+  Its sign-off reads setup -39.1 ps at SS (239 endpoints, all on the fragment inputs), hold -35.1 ps at FF
+  (1,033) and two data pins at 0.321 and 0.325 ns against 0.32 ns: better in setup than the fifth build,
+  worse in hold, and not signed off. No whole build has run at `dc01476`.
 - The fragment inputs' window is shut by construction (runs/top_input_window.rst, `make input-window`): the
   capture and reference registers part at `clkbuf_0_clk`, and the capture branch's routed stage is mostly
   wire (`clknet_1_0_0_clk` 27.1 fF and 2.87 kohm, against 12.9 fF and 1.32 kohm on its twin), so the capture
