@@ -513,9 +513,19 @@ The rest of the run::
         fail setup/func/SS: -0.043288 ns (at least 0), u_core_reset_sync.u_sync.stage2$_DFF_P_/QN to u_counters.g_gate[3].u_gate.u_icg/ENA; 77 of 26349 endpoints miss
         fail hold/func/FF: -0.025702 ns (at least 0), frag_valid to u_input_station.capture_valid$_DFF_P_/D; 1063 of 26338 endpoints miss
 
-Every other check that had ended when this record was written passed (equivalence, the RTL proof, LVS,
-routing, IR, clocks, bench, coverage, mutants, gate simulation among them); the DRC on sampled windows was
-still running.
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail wvac_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL wvac_eco (not signed off): 26 passed; failed: frozen, slack, electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+The run took 82 minutes at 6 jobs beside the top's other sign-off. Equivalence, the RTL proof, LVS, DRC on
+sampled windows, routing, IR, clocks, bench, coverage, mutants and gate simulation passed, and 18 figures
+went to ``runs/signoff.csv``. The levels check looked for a passing run of the slice under the slice's own
+name and found the frozen slice's, which judged another GDS; the ECO slice's run stands under
+``build/signoff/wvac_slice_eco``. ``signoff/wvac_eco.toml`` now names that run's report for the slice
+(``report`` under its ``[[macro]]``), and ``signoff run signoff/wvac_eco.toml --only levels`` with its own
+output folder then passed (``PASS  levels  1 of 1 items passed``, SIGNOFF PARTIAL as it must be for one
+check). The whole run was not repeated with it.
 
 The slack misses are the fifth build's top's own, to the picosecond, so the ECO slice's views changed no
 timing path that fails. The slew misses are new: the same top on the frozen slice's views had no data pin

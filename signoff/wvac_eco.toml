@@ -38,6 +38,8 @@ model = ["build/eco/src/tb/models/fakeregfile_64x64.v"]
 name = "wvac_slice"
 lef = "$slice_views/wvac_slice.lef"
 gds = "build/eco/replace/wvac_slice/6_final.gds"
+# The ECO slice's own run stands under its configuration's name, not the slice's.
+report = "build/signoff/wvac_slice_eco/report.json"
 lib = { slow = "$slice_views/wvac_slice_SS.lib", typical = "$slice_views/wvac_slice_TT.lib", fast = "$slice_views/wvac_slice_FF.lib" }
 
 # SCAN

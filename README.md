@@ -54,7 +54,7 @@ ECO rows rest on the ECO's patched copy of the RTL.
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` in `make signoff`, runs/make_signoff.rst |
 | ECO slice full sign-off, frozen core | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen ports, pins, pin order and outline kept; setup +1.3 ps, hold +7.6 ps; die 17,778 um2) | `signoff run signoff/wvac_slice_eco.toml --record`, runs/eco_layout.rst |
 | ECO slice merge and bank-loop headroom after the change | within the 60 ps kept (DR-5) | +22.7 / +66.6 ps (flow, extracted, final layout; estimate) | runs/eco_layout.rst |
-| ECO top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: the frozen top's slack misses as above, 12 slew pins over 0.32 ns at SS (worst 0.352 ns), and the frozen check stops on a database equal to its start (tool row; `make eco-top-frozen` passes) | `signoff run signoff/wvac_eco.toml --record`, runs/eco_layout.rst |
+| ECO top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: the frozen top's slack misses as above, 12 slew pins over 0.32 ns at SS (worst 0.352 ns), the frozen check stops on a database equal to its start (tool row; `make eco-top-frozen` passes), and levels found no run of the ECO slice under the slice's name (the configuration now names it; `--only levels` then passed) | `signoff run signoff/wvac_eco.toml --record`, runs/eco_layout.rst |
 | top setup at SS, 889 ps, extracted | no miss | -43.3 ps, 77 endpoints (core reset synchronizer to the counters' clock gate enables; fragment inputs -32.8 ps) | top sign-off, runs/make_signoff.rst |
 | top hold, extracted | no miss | -25.7 ps at FF (1,063 endpoints), -21.8 ps at TT (514), -12.8 ps at SS (15), fragment inputs | top sign-off, runs/make_signoff.rst |
 | top global-route overflow | none | 0 | runs/make_signoff.rst |
