@@ -106,6 +106,7 @@ early reset launch             top    clock tree     +0.6      0         -1.3 FF
 early reset launch             top    global route   -7.3      -101      -21.5 FF   0         --   --          top_reset_launch.rst
 early reset launch             top    final          -66.9     -5,688    -33.1 FF   0         0    --          top_reset_launch.rst
 no post-route setup step       top    final          -38.7     --        -34.8 FF   0         0    --          top_reset_launch.rst
+no post-route setup step       top    sign-off       -39.1     -2,031    -35.1 FF   0         0    7,465       top_reset_launch.rst
 ECO in the frozen core         slice  route          -72.5     -14,198   +1.3 FF    0         0    --          eco_layout.rst
 ECO in the frozen core         slice  final          +3.4      0         +8.2 FF    0         --   --          eco_layout.rst
 ECO in the frozen core         slice  sign-off       +1.3      0         +7.6 FF    0         0    8,325       eco_layout.rst
@@ -128,5 +129,6 @@ its sign-off row.
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.
 
-runs/signoff.csv holds the main figures of each level's latest full sign-off run. It is written by
+runs/signoff.csv holds the main figures of each level's latest full sign-off run; the top's are those of the
+sixth, partial build without the post-route setup step, while the README's table keeps the fifth build's. It is written by
 ``signoff run --record`` and compared by the sign-off's record check; it is not edited by hand.

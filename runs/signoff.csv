@@ -4,19 +4,19 @@ wvac,bench_cycles,3170
 wvac,bench_drain_beats_per_cycle,1
 wvac,bench_steady_end_ns,2404.3
 wvac,bench_steady_start_ns,356.934
-wvac,cell_area_um2,7396.94
+wvac,cell_area_um2,7464.76
 wvac,core_area_um2,111721
 wvac,die_area_um2,112929
 wvac,excepted_endpoints,874
 wvac,exceptions,16
-wvac,hold_slack_ns,-0.025702
+wvac,hold_slack_ns,-0.035091
 wvac,max_delays_ns,15.889
 wvac,period_ns,0.889
-wvac,power_mw,394.229
-wvac,setup_slack_ns,-0.043288
+wvac,power_mw,394.524
+wvac,setup_slack_ns,-0.039111
 wvac,synth_cells,27679
 wvac,timed_endpoints,53828
-wvac,wire_length_um,985659
+wvac,wire_length_um,991644
 wvac_eco,bench_aligned_vectors_per_cycle,1
 wvac_eco,bench_cycles,3170
 wvac_eco,bench_drain_beats_per_cycle,1

@@ -127,9 +127,12 @@ sign-off then ran on this layout (``signoff run -j 8 signoff/wvac.toml --record`
         fail hold/func/TT: -0.031287 ns (at least 0), frag_word[117] to u_input_station.capture_word[117]$_DFF_P_/D; 475 of 26338 endpoints miss
         fail hold/func/FF: -0.035091 ns (at least 0), frag_word[117] to u_input_station.capture_word[117]$_DFF_P_/D; 1033 of 26338 endpoints miss
 
-The other checks that had ended when this record was written passed, among them equivalence, the RTL
-proof, LVS, IR, bench, coverage and mutants; the clock, routing and DRC checks were still
-running.
+    SIGNOFF FAIL wvac (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack items were open on the pending rows of that commit; the two slew pins had no row, and now have
+one. Clocks (port registers and clock slew), equivalence, the RTL proof, LVS, DRC on sampled windows,
+routing and IR passed. The run took 65 minutes at 8 jobs, beside the ECO's two sign-offs, and its 18
+figures are the top's rows in ``runs/signoff.csv``.
 
 Against the fifth build's sign-off, the worst setup miss moved from the reset path (-43.3 ps) to the
 fragment inputs (-39.1 ps, 239 endpoints), hold on the fragment inputs is worse at every corner (-35.1

@@ -27,7 +27,8 @@ Since then (runs/top_reset_launch.rst, runs/eco_layout.rst): a sixth, partial bu
 build's placement (commits `9f15163` and `dc01476`) met the reset path that was the top's worst miss, and
 showed that the top's post-route setup step lost slack (its flow report read -66.9 ps with the step and
 -27.7 ps without it, on the same routed database); that layout's sign-off reads setup -39.1 ps (fragment
-inputs, 239 endpoints), hold -35.1 ps at FF and two data pins over the slew limit, and is not in this table. The
+inputs, 239 endpoints), hold -35.1 ps at FF and two data pins over the slew limit (SIGNOFF FAIL, 27 checks
+passed), and is not in this table; runs/signoff.csv holds its figures as the top's latest run. The
 compare-rule ECO slice, re-placed in the frozen core (clone of commit `3015c96` with 6 threads, the default
 of `eaf996e`), is signed off (SIGNOFF PASS wvac_slice_eco); the ECO top, the fifth build's top on it, is not. The table's
 ECO rows rest on the ECO's patched copy of the RTL.
