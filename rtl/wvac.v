@@ -56,6 +56,21 @@ module wvac (
     .rst_n       (apb_rst_n)
   );
 
+  // READY RESETS
+  // The input station and the APB logic take their reset one edge after the synchronizer, so
+  // that frag_ready and apb_pready, which take it straight from the synchronizer, are low at the
+  // first edge at which the logic behind them is in reset.
+  (* keep *) reg station_rst_n;
+  (* keep *) reg apb_logic_rst_n;
+
+  always @(posedge clk) begin
+    station_rst_n <= core_rst_n;
+  end
+
+  always @(posedge pclk) begin
+    apb_logic_rst_n <= apb_rst_n;
+  end
+
   // SLICE RESETS
   // Each pair takes the core reset from a register of its own beside it in the spine, because the
   // path from the synchronizer at the east edge to the west pair's pins does not fit in one cycle.
@@ -78,6 +93,8 @@ module wvac (
   wire [4:0] issue_cycles;
   wire cleared;
   wire parity;
+  wire flush_busy;
+  wire engine_busy;
   wire core_reset_status;
   wire vector_event;
   wire bubble_event;
@@ -86,10 +103,12 @@ module wvac (
 
   wvac_input_station u_input_station (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (station_rst_n),
+    .ready_rst_n       (core_rst_n),
     .scan_en           (scan_en),
     .ctrl_accept       (ctrl_accept),
     .drain_done        (drain_done),
+    .engine_busy       (engine_busy),
     .frag_valid        (frag_valid),
     .frag_ready        (frag_ready),
     .frag_lane_en      (frag_lane_en),
@@ -104,6 +123,7 @@ module wvac (
     .issue_cycles      (issue_cycles),
     .cleared           (cleared),
     .parity            (parity),
+    .flush_busy        (flush_busy),
     .core_reset_status (core_reset_status),
     .vector_event      (vector_event),
     .bubble_event      (bubble_event),
@@ -318,7 +338,6 @@ module wvac (
   );
 
   // FLUSH ENGINE
-  wire flush_busy;
   wire tile_event;
 
   wvac_flush_engine u_flush_engine (
@@ -338,7 +357,7 @@ module wvac (
     .flush_data    (flush_data),
     .flush_last    (flush_last),
     .drain_done    (drain_done),
-    .busy          (flush_busy),
+    .busy          (engine_busy),
     .tile_event    (tile_event)
   );
 
@@ -366,7 +385,8 @@ module wvac (
   // APB REGISTERS
   wvac_apb_regs u_apb_regs (
     .pclk                (pclk),
-    .rst_n               (apb_rst_n),
+    .rst_n               (apb_logic_rst_n),
+    .ready_rst_n         (apb_rst_n),
     .scan_en             (scan_en),
     .psel                (apb_psel),
     .penable             (apb_penable),

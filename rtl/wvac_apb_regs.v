@@ -2,6 +2,7 @@
 module wvac_apb_regs (
   input  wire        pclk,
   input  wire        rst_n,
+  input  wire        ready_rst_n,          // one edge ahead of rst_n
   input  wire        scan_en,
   input  wire        psel,
   input  wire        penable,
@@ -107,6 +108,11 @@ module wvac_apb_regs (
       busy <= 1'b0;
       pready <= 1'b0;
     end
+
+    // pready falls one edge ahead of the reset of the logic behind it, so that no access
+    // completes at the edge at which that logic enters reset.
+    if (!ready_rst_n)
+      pready <= 1'b0;
   end
 
   // RESPONSE

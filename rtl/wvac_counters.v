@@ -115,8 +115,10 @@ module wvac_counters (
     snapshot_q <= selected;
   end
 
+  // The acknowledge follows the request through a core reset too. Dropping it there would open
+  // the snapshot gate again while the APB side may still take the old snapshot.
   always @(posedge clk) begin
-    acknowledge <= request_sync & rst_n;
+    acknowledge <= request_sync;
   end
 
   assign snapshot = snapshot_q;

@@ -2,9 +2,11 @@
 module wvac_input_station (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          ready_rst_n,         // one edge ahead of rst_n
   input  wire          scan_en,
   input  wire          ctrl_accept,         // CTRL.ACCEPT, pclk domain
   input  wire          drain_done,
+  input  wire          engine_busy,         // flush engine busy, east end of the spine
 
   input  wire          frag_valid,
   output reg           frag_ready,
@@ -22,6 +24,7 @@ module wvac_input_station (
 
   output reg           cleared,
   output reg           parity,
+  output reg           flush_busy,
   output reg           core_reset_status,
   output reg           vector_event,
   output reg           bubble_event,
@@ -31,10 +34,10 @@ module wvac_input_station (
 
   // Each slice takes reset through its pair's register in the spine and one register of
   // its own, and then clears its 64 words one per cycle, so its last clear write falls at
-  // most 66 edges after the first edge at which this station is out of reset (one edge
+  // most 65 edges after the first edge at which this station is out of reset (one edge
   // allowed for its clear counter). frag_ready rises 72 edges after that edge, and a
-  // vector needs four more edges to reach a slice input register, which leaves ten cycles
-  // of margin.
+  // vector needs four more edges to reach a slice input register, which leaves eleven
+  // cycles of margin.
   localparam CLEAR_WAIT = 7'd72;
 
   genvar lane;
@@ -301,13 +304,30 @@ module wvac_input_station (
   wire clear_over = clear_count == 7'd0;
   wire ready_allowed = accept & clear_over;
 
+  // frag_ready takes the reset one edge ahead of this station, so that no vector is taken at
+  // the edge at which the station enters reset.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!ready_rst_n | !rst_n)
       frag_ready <= 1'b0;
     else if (frag_ready)
       frag_ready <= ready_allowed & (count_free_next | ~frag_valid);
     else
       frag_ready <= ready_allowed & (count_free_next | ~capture_stays);
+  end
+
+  // FLUSH BUSY
+  // A marker reaches the flush engine two edges after its issue, and the engine's flag is
+  // seen here two edges later, so the issue holds the flag for the three edges in between.
+  reg [2:0] marker_trip;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      marker_trip <= 3'd0;
+      flush_busy <= 1'b0;
+    end else begin
+      marker_trip <= {marker_trip[1:0], issue & count_tile_end};
+      flush_busy <= (issue & count_tile_end) | (|marker_trip) | engine_busy;
+    end
   end
 
   // CLEAR AFTER RESET
