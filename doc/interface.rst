@@ -68,7 +68,8 @@ Enabled lanes may carry any pixel and any word. Disabled lanes are ignored.
 ``frag_ready`` is a register output. It is low while the core domain is in reset and during the clear after it,
 while ``CTRL.ACCEPT`` is 0, and while the capture and count registers are full and cannot move. Because it is a
 register, it may stay low for one cycle after the registers can move again, which happens in the cycle in which a
-marker held for the drain issues. Vectors taken before ``frag_ready`` falls are not lost, except by a core reset.
+marker issues whose previous drain had not ended in the cycle before. Vectors taken before ``frag_ready`` falls
+are not lost, except by a core reset.
 
 With ``frag_valid`` held high, ``CTRL.ACCEPT`` at 1 and no marker waiting, the port takes vectors as fast as
 they issue. Starting from an empty pipeline, the first three vectors are taken in consecutive cycles. From then
@@ -95,12 +96,14 @@ block until another marker ends it.
 With ``flush_ready`` held high, the 128 beats of a tile transfer in 128 consecutive cycles. When
 ``flush_ready`` is low, no beat is dropped or reordered, and the drain resumes at the same beat.
 
-The drain of a tile reads and clears the buffer of its marker. With ``flush_ready`` held high it ends at most
-150 cycles after the marker issues (planned 141). A marker is not issued while the previous tile's drain has
-not ended. It then waits in the count register, and each cycle of this wait counts in ``DRAIN_WAITS``. Let L be
-the sum of the cycle counts of the vectors from the previous marker up to, and not including, this marker. When
-the previous drain ran with ``flush_ready`` held high, this marker waits at most 150 - L cycles, so tiles with L
-of 150 or more do not wait. A marker taken while no drain runs does not wait.
+The drain of a tile reads and clears the buffer of its marker, and has ended once it has cleared the last
+word, which can be before its last beats have transferred. With ``flush_ready`` held high, the tile's last beat
+transfers at most 149 + n cycles after the marker issues, where n is the marker's cycle count. A marker is not
+issued while the previous tile's drain has not ended. It then waits in the count register, and each cycle of
+this wait counts in ``DRAIN_WAITS``. Let L be the sum of the cycle counts of the vectors after the previous
+marker, up to and not including this marker. When the previous drain ran with ``flush_ready`` held high, this
+marker waits at most 150 - L cycles, so tiles with L of 150 or more do not wait. A marker taken while no drain
+runs does not wait.
 
 
 APB
@@ -113,7 +116,8 @@ phase of a write, and of any access that ends with ``apb_pslverr``, ``apb_prdata
 
 - ID, CTRL and STATUS complete in the first cycle of the access phase, with no wait state.
 - A counter read requests a snapshot from the core domain with a four-phase handshake and holds ``apb_pready``
-  low until the snapshot returns. It completes within 16 ``pclk`` cycles while ``clk`` runs. The value lies
+  low until the snapshot returns. Every counter read, the second of two in a row included, completes within
+  16 ``pclk`` cycles while ``clk`` runs, counted from the restart of ``clk`` if it was stopped. The value lies
   between the counter's values at the edge that starts the access phase and at the edge that completes it.
 - A write to a read-only register (ID, STATUS or a counter) is ignored and ends with ``apb_pslverr``, with no
   wait state.
@@ -152,8 +156,11 @@ STATUS     31:4               0       read 0
 =========  ====  ===========  ======  ===============================================================
 
 The STATUS bits are synchronized into ``pclk`` and may lag the core domain by up to 4 ``pclk`` cycles. They
-follow the core domain, not ``presetn``. A change of ``CTRL.ACCEPT`` reaches ``frag_ready`` within 8 ``clk``
-cycles after the ``pclk`` edge that completes the write.
+follow the core domain, not ``presetn``. The counters and the STATUS bits follow the events that change them
+within three ``clk`` edges, so while ``clk`` is stopped they can show the state of three edges before the stop.
+A write of CTRL can act from the ``pclk`` edge that starts its access phase. Its change of ``CTRL.ACCEPT``
+reaches ``frag_ready`` within 8 ``clk`` cycles after the ``pclk`` edge that completes the write, and the return
+of ACCEPT to 1 at an APB reset does so within 8 ``clk`` cycles after the reset acts.
 
 Counters
 --------
@@ -164,18 +171,20 @@ The counters count in the ``clk`` domain. They are 32 bits wide, wrap, and are c
 - BUBBLES adds n - 1 for each vector that issues. Once every vector taken has issued, it equals the sum of
   n - 1 over them (``Result.bubbles`` in the model).
 - TILES adds 1 for each transfer of a beat with ``flush_last`` set.
-- DRAIN_WAITS adds 1 for each cycle in which a marker that has been taken is held because the previous tile's
-  drain has not ended. With ``frag_valid`` held high and ``CTRL.ACCEPT`` at 1, this count differs from the
-  number of cycles in which ``frag_ready`` is low by at most two for each marker.
+- DRAIN_WAITS adds 1 for each cycle in which a marker in the count register could issue, the previous
+  vector's n cycles having passed, but the previous tile's drain has not ended. With ``frag_valid`` held high,
+  ``CTRL.ACCEPT`` at 1 and every vector of n = 1, this count differs from the number of cycles in which
+  ``frag_ready`` is low by at most two for each marker.
 
 
 Resets
 ======
 
-``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and either may change at any time. Each
-passes a two-stage synchronizer, so the logic of a domain enters reset within four edges of its clock after
-the pin falls and leaves it within four edges after the pin rises. Both pins low together is the power-up
-reset. In ``scan_mode`` the pins reach the logic directly.
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and either may change at any time, but
+each must stay low for longer than one cycle of its clock, or the reset may be missed. Each passes a two-stage
+synchronizer, so the logic of a domain enters reset within four edges of its clock after the pin falls and leaves
+it within four edges after the pin rises. Both pins low together is the power-up reset. In ``scan_mode`` the
+pins reach the logic directly.
 
 Core reset alone
 ----------------
@@ -196,7 +205,9 @@ APB reset alone
 
 - Within 4 ``pclk`` cycles after ``presetn`` falls, the APB registers return to their reset values, so
   ``CTRL.ACCEPT`` reads 1 and traffic goes on. ``apb_pready`` stays low while the APB logic is in reset.
-- An access in progress when ``presetn`` falls either completes before the reset acts or is abandoned. A
+- An access in progress when ``presetn`` falls either completes before the reset acts or is abandoned. The APB
+  master takes ``presetn`` as well and holds ``apb_psel`` low from the fourth ``pclk`` edge after ``presetn``
+  falls until ``presetn`` rises. A
   counter handshake cut short by the reset ends cleanly, and the next counter read completes normally.
 - The core domain goes on unchanged. The counters keep counting and are not cleared.
 
