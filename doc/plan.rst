@@ -180,7 +180,9 @@ Each slice keeps its own parity register, reset to 0. A vector uses the current 
 marker toggles the parity after itself. Every bank request carries its vector's parity, and the bank picks the
 macro of both its read and its write from it. The drain reads the macros of the other parity. So the first
 vectors of a new tile use the new buffer while the marker's last writes still land in the old one. The input
-station keeps the same parity, which ``STATUS.ACTIVE`` shows.
+station keeps the same parity, which ``STATUS.ACTIVE`` shows. It also keeps the ``STATUS.FLUSH_BUSY`` register,
+which it sets at a marker's issue and holds for the three edges until the flush engine's own busy flag reaches it
+across the spine, so that the bit covers the marker from its issue to its tile's last beat.
 
 Drain sequence
 --------------
@@ -236,9 +238,10 @@ Clear after reset
 Both buffers of every bank are cleared after a core reset, one word per cycle for the depth of the macro, which
 is 64 words. Each macro has its own write port, so all 32 clear in parallel. The slice registers ``rst_n`` once
 more inside, and writes all ones to words 0 to 63 while in reset and for 64 cycles after it. It takes no vector
-and no drain command during the clear. Its last clear write lands at most 66 cycles after the top leaves
-reset, for the 64 words, the pair's reset register in the spine and the slice's own. The top raises ``frag_ready`` 72 cycles after it
-leaves reset, and a vector needs four more edges to reach a slice, which leaves a margin of ten cycles.
+and no drain command during the clear. Its last clear write lands at most 65 cycles after the input station
+leaves reset, for the 64 words, the pair's reset register in the spine and the slice's own. The station raises
+``frag_ready`` 72 cycles after it leaves reset, and a vector needs four more edges to reach a slice, which leaves
+a margin of eleven cycles.
 
 
 Resets
@@ -247,15 +250,18 @@ Resets
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each enters a two-stage synchronizer of
 its domain, and the logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. The
 core reset reaches each slice pair through a register of its own in the spine beside the pair, and the slice
-registers its ``rst_n`` again inside. In ``scan_mode`` the
-synchronizers are bypassed and the pins reach the logic directly.
+registers its ``rst_n`` again inside. The input station and the APB registers also take their reset through a
+register after the synchronizer, while ``frag_ready`` and ``apb_pready`` take it straight from the synchronizer.
+Each ready is then low at the first edge at which the logic behind it is in reset, so no port completes a
+transfer at that edge. In ``scan_mode`` the synchronizers are bypassed and the pins reach the logic directly.
 
 - A core reset alone clears the pipelines, the flush engine, the counters and both buffers, and loses the tile
   in progress and any drain in progress. ``frag_ready`` and ``flush_valid`` stay low until the clear ends. APB
   accesses still complete, and a counter read returns 0 with ``apb_pslverr``.
 - An APB reset alone returns the APB registers to their defaults. ``CTRL.ACCEPT`` resets to 1, so traffic goes
   on. ``apb_pready`` is low while the APB domain is in reset. The counter handshake is four-phase and a request
-  is raised only while the acknowledge is low, so a handshake cut short by either reset ends cleanly.
+  is raised only while the acknowledge is low, so a handshake cut short by either reset ends cleanly. The
+  acknowledge follows the request in a core reset too, so the snapshot holds while the APB side can take it.
 
 The stream to tile writeback carries no beat index. The fragment source and tile writeback must therefore take
 the same ``rst_n`` as the block, which the integration notes state. The interface document gives the timing of

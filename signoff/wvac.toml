@@ -74,7 +74,7 @@ reason = "acknowledge of the four-phase counter handshake"
 scheme = "qualified"
 from = ["counter_snapshot*"]
 to = ["apb_prdata*"]
-reason = "the counter snapshot holds from its capture until the next request, and prdata loads it only on the synchronized acknowledge"
+reason = "the counter snapshot loads only while the acknowledge is low, and the acknowledge follows the request, in a core reset too, so the snapshot holds from its capture until the next request. prdata loads it only on the synchronized acknowledge"
 
 # APB TO CORE DOMAIN
 [[crossing]]
