@@ -157,7 +157,7 @@ include handoff.mk
 # step keeps its command's status before it writes it.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency \
-  signoff-wvac_slice_eco signoff-wvac_eco
+  signoff-wvac_slice_eco signoff-wvac_eco ir-shares-eco
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
 # Three jobs let the top's floorplan and placement run beside the slice's back end, and the slice's
@@ -204,6 +204,8 @@ $(SIGNOFF_OUT)/flat-timing.step: | $(SIGNOFF_OUT)/signoff-wvac.step
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing || status=$$?; echo $$status > $(SIGNOFF_OUT)/flat-timing.status
 $(SIGNOFF_OUT)/targets.step: | $(SIGNOFF_OUT)/signoff-wvac.step
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets || status=$$?; echo $$status > $(SIGNOFF_OUT)/targets.status
+$(SIGNOFF_OUT)/ir-shares-eco.step: | $(SIGNOFF_OUT)/signoff-wvac_eco.step
+	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ir-shares-eco || status=$$?; echo $$status > $(SIGNOFF_OUT)/ir-shares-eco.status
 $(SIGNOFF_OUT)/xcheck.step $(SIGNOFF_OUT)/latency.step: $(SIGNOFF_OUT)/%.step:
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* || status=$$?; echo $$status > $(SIGNOFF_OUT)/$*.status
 

@@ -16,6 +16,11 @@ targets:
 	SLICE_ODB=$(BUILD)/wvac_slice/6_final.odb TOP_ODB=$(BUILD)/wvac/6_final.odb \
 	  SLICE_SIGNOFF=$(BUILD)/signoff/wvac_slice TOP_SIGNOFF=$(BUILD)/signoff/wvac scripts/check_targets.sh
 
+# The ECO build's IR drop, from the ECO slice's and the ECO top's sign-off runs, against the same shares.
+.PHONY: ir-shares-eco
+ir-shares-eco:
+	python3 scripts/check_ir_shares.py $(BUILD)/signoff/wvac_slice_eco $(BUILD)/signoff/wvac_eco wvac_slice_eco wvac_eco
+
 targets-placed:
 	scripts/check_targets.sh --placed
 

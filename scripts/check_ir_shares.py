@@ -49,14 +49,17 @@ def rail_drops(folder, name):
 
 
 def main(arguments):
-    if len(arguments) != 2:
-        say("FAIL", "could not run: give the out folders of the slice's and the top's sign-off runs")
+    if len(arguments) not in (2, 4):
+        say("FAIL", "could not run: give the out folders of the slice's and the top's sign-off runs, "
+            "and optionally the names of their runs")
         return 1
 
+    # The ECO's runs carry the names of their own configurations.
+    names = arguments[2:] or [name for name, _ in LEVELS]
     drops = {}
     try:
-        for (name, _), folder in zip(LEVELS, arguments):
-            drops[name] = rail_drops(folder, name)
+        for (level, _), folder, name in zip(LEVELS, arguments[:2], names):
+            drops[level] = rail_drops(folder, name)
     except Unread as error:
         say("FAIL", f"could not run: {error}")
         return 1

@@ -141,6 +141,10 @@ selftest() {
   done
   expect FAIL ir_no_report '^FAIL  ir_shares +could not run: no ' \
     python3 scripts/check_ir_shares.py $dir/none $cases/ir_pass/wvac
+  expect PASS ir_named '^PASS  ir_shares ' \
+    python3 scripts/check_ir_shares.py $cases/ir_pass/wvac_slice $cases/ir_pass/wvac wvac_slice wvac
+  expect FAIL ir_other_run '^FAIL  ir_shares +could not run: .* is the report of ' \
+    python3 scripts/check_ir_shares.py $cases/ir_pass/wvac_slice $cases/ir_pass/wvac wvac_slice_eco wvac_eco
 
   # LATENCY AND DRAIN RATE
   # The latency check runs from a copy that keeps its logs under build/targets, on two copies of the RTL. One
