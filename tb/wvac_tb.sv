@@ -21,11 +21,19 @@ module wvac_tb;
   localparam int APB_TIMEOUT = 64;               // pclk cycles
   localparam int COUNTER_WAITS = 16;
   localparam real WATCHDOG_NS = 15000.0;
+  localparam real SHORT_TILES_WATCHDOG_NS = 120000.0;
+  localparam int STATUS_TILES = 400;
 
   // A reset pin reaches the logic through a two-stage synchronizer, and the logic's registers act on the
   // edge after. Ports may still move on the first edges after the pin falls, so the quiet-port checks
   // begin on the fourth edge.
   localparam int RESET_LATENCY = 4;
+
+  // A STATUS read may show the core as it was up to 4 pclk cycles before the edge that completes it, and
+  // the core's own registers add up to 3 clk edges on top.
+  localparam real STATUS_LAG_PCLK_NS = 40.0;
+  localparam int STATUS_LAG_EDGES = 3;
+  localparam int HISTORY_EDGES = 64;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -191,6 +199,14 @@ module wvac_tb;
   bit          apb_error = 1'b0;
   int          apb_waits = 0;
   int          apb_floor [3];
+
+  // port state after each clk edge, for the STATUS check
+  real         history_time [HISTORY_EDGES];
+  bit          history_parity [HISTORY_EDGES];
+  bit          history_draining [HISTORY_EDGES];
+  bit          history_free [HISTORY_EDGES];
+  longint      history_count = 0;
+  int          status_reads_checked = 0;
 
   // RESULT
   task automatic finish_bench();
@@ -494,6 +510,25 @@ module wvac_tb;
       return v;
     endfunction
 
+    // n lanes on distinct words of one bank and every other lane on a bank of its own, so the cycle count is n
+    function vector_t bank_vector(input int n);
+      vector_t v;
+      logic [3:0] bank;
+      logic [3:0] other_bank;
+      int base;
+      v = junk_vector();
+      bank = 4'(random_below(16));
+      base = random_below(64 - n);
+      for (int lane = 0; lane < 16; lane++) begin
+        other_bank = bank + 4'(lane - n + 1);
+        if (lane < n)
+          set_lane(v, lane, pixel_in_bank(bank, base + lane), {random32(), random32()});
+        else
+          set_lane(v, lane, pixel_in_bank(other_bank, random_below(64)), {random32(), random32()});
+      end
+      return v;
+    endfunction
+
     function vector_t workload_vector(input bit tile_end);
       vector_t v;
       logic [31:0] enables;
@@ -737,6 +772,49 @@ module wvac_tb;
     end
   endtask
 
+  // STATUS AGAINST THE PORTS
+  // The core state is not known between a core reset pin falling and the reset acting, so those edges
+  // excuse any STATUS value.
+  function automatic void record_history();
+    int slot;
+    slot = int'(history_count % HISTORY_EDGES);
+    history_time[slot] = $realtime;
+    history_parity[slot] = tiles_done % 2 == 1;
+    history_draining[slot] = beat_in_tile > 0;
+    history_free[slot] = !core_judged || (!rst_n && reset_low_edges < RESET_LATENCY);
+    history_count++;
+  endfunction
+
+  // FLUSH_BUSY is 1 from a marker's issue to its tile's last beat. A core time t needs it when a drain is
+  // under way at the port, or when ACTIVE counts more markers than the tiles drained by t. ACTIVE and
+  // FLUSH_BUSY are taken from one core time, because the STATUS bits share one synchronizer register.
+  task automatic check_status_read(input logic [31:0] status);
+    real earliest;
+    bit active;
+    bit allowed;
+    bit reached;
+    int slot;
+    status_reads_checked++;
+    if (status[2])
+      return;
+    active = status[1];
+    earliest = $realtime - STATUS_LAG_PCLK_NS - STATUS_LAG_EDGES * clk_period_ns;
+    allowed = 1'b0;
+    reached = 1'b0;
+    for (longint i = history_count - 1; i >= 0 && i >= history_count - HISTORY_EDGES; i--) begin
+      slot = int'(i % HISTORY_EDGES);
+      if (history_free[slot] || (!history_draining[slot] && history_parity[slot] == active))
+        allowed = 1'b1;
+      if (allowed || history_time[slot] <= earliest) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+    if (reached && !allowed)
+      fail($sformatf("STATUS read 0x%08h: FLUSH_BUSY 0, yet a drain or a pending marker covers %0.3f to %0.3f ns",
+                     status, earliest, $realtime));
+  endtask
+
   // CORE PORT MONITOR
   always @(posedge clk) begin
     cycle_count++;
@@ -806,6 +884,7 @@ module wvac_tb;
     vectors_history[int'(cycle_count % 8)] = bench_vectors;
     bubbles_history[int'(cycle_count % 8)] = bench_bubbles_floor;
     tiles_history[int'(cycle_count % 8)] = bench_tiles;
+    record_history();
   end
 
   // SOURCE AND SINK DRIVERS
@@ -862,6 +941,8 @@ module wvac_tb;
       a_pready_reset: assert (!apb_pready)
         else fail("apb_pready high during APB reset");
     end
+    if (apb_psel && apb_penable && apb_pready && !apb_pwrite && apb_paddr == ADDRESS_STATUS)
+      check_status_read(apb_prdata);
     apb_sampled_ready = apb_pready;
     apb_sampled_data = apb_prdata;
     apb_sampled_error = apb_pslverr;
@@ -1837,11 +1918,55 @@ module wvac_tb;
         fail($sformatf("marker %0d waited %0d cycles, outside 64 to 89", i + 2, marker_waits[i]));
     end
     check_counters_exact();
+    status_between_tiles();
+  endtask
+
+  // STATUS AT TILE BOUNDARIES
+  // Tiles of a bare marker and two vectors of n = 2 to 4 keep every marker waiting in the count register
+  // while flush_ready runs at 50 to 90%. A STATUS read goes out 2 to 12 cycles after each last beat. Only
+  // 1 to 2% of these reads sample the cycles around a waiting marker's issue, so the run takes 400 tiles.
+  task automatic read_status_after_tiles(input int last_tile);
+    int seen;
+    seen = tiles_done;
+    while (tiles_done < last_tile) begin
+      step();
+      if (tiles_done == seen)
+        continue;
+      seen = tiles_done;
+      flush_ready_percent = 50 + maker.random_below(41);
+      steps(2 + maker.random_below(11));
+      apb_access(1'b0, ADDRESS_STATUS, 32'h0);
+    end
+  endtask
+
+  task automatic status_between_tiles();
+    int first_tile;
+    int first_read;
+    first_tile = tiles_done;
+    first_read = status_reads_checked;
+    for (int tile = 0; tile < STATUS_TILES; tile++) begin
+      push(maker.bare_marker());
+      push(maker.bank_vector(2 + maker.random_below(3)));
+      push(maker.bank_vector(2 + maker.random_below(3)));
+    end
+    push(maker.bare_marker());
+    push_padding(3);
+    read_status_after_tiles(first_tile + STATUS_TILES + 1);
+    flush_ready_percent = 100;
+    wait_idle(3000);
+    $display("short_tiles: %0d STATUS reads over %0d tiles", status_reads_checked - first_read,
+             tiles_done - first_tile);
+    if (tiles_done != first_tile + STATUS_TILES + 1)
+      fail($sformatf("%0d of %0d tiles drained", tiles_done - first_tile, STATUS_TILES + 1));
+    if (status_reads_checked - first_read < STATUS_TILES)
+      fail($sformatf("only %0d STATUS reads between tiles", status_reads_checked - first_read));
+    check_counters_exact();
   endtask
 
   // WATCHDOG AND MAIN
   initial begin
     int seed;
+    real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
@@ -1851,6 +1976,7 @@ module wvac_tb;
     clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
     quarter_ns = clk_high_ns / 2.0;
+    watchdog_ns = (test_name == "short_tiles") ? SHORT_TILES_WATCHDOG_NS : WATCHDOG_NS;
     clear_tile();
     for (int i = 0; i < 8; i++) begin
       vectors_history[i] = 0;
@@ -1874,8 +2000,8 @@ module wvac_tb;
         end
       end
       begin
-        #(WATCHDOG_NS);
-        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, WATCHDOG_NS));
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
         finish_bench();
       end
     join_none
