@@ -1,11 +1,16 @@
 # PROJECT CHECKS ON THE RTL
-.PHONY: xcheck latency
+.PHONY: xcheck latency reset-edges
 
 xcheck:
 	scripts/xcheck.sh
 
 latency:
 	scripts/latency_check.sh
+
+# Transfers at the edge at which a reset acts, and the counter snapshot across a core reset. The bench
+# looks inside the design, so it stands outside the sign-off bench.
+reset-edges:
+	scripts/reset_edges.sh
 
 # OWN TARGET CHECKS ON THE LAYOUT
 # They read both levels' final databases and full sign-off runs where the flow and signoff leave them,

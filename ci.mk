@@ -2,13 +2,14 @@
 # Every step runs even when another fails. A step leaves its log in build/ci/STEP.log and its verdict in
 # build/ci/STEP.result, and ci counts the verdicts at the end.
 .PHONY: ci ci-steps ci-bench-wvac_slice ci-bench-wvac ci-flow-wvac_slice ci-early-wvac_slice ci-early-wvac \
-  ci-floorplan-wvac_slice ci-xcheck ci-latency ci-model ci-handoff
+  ci-floorplan-wvac_slice ci-xcheck ci-latency ci-reset-edges ci-model ci-handoff
 
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 4
 SIGNOFF_CORES ?= 4
 comma := ,
-CI_STEPS := bench-wvac_slice bench-wvac flow-wvac_slice early-wvac_slice early-wvac floorplan-wvac_slice xcheck latency model handoff
+CI_STEPS := bench-wvac_slice bench-wvac flow-wvac_slice early-wvac_slice early-wvac floorplan-wvac_slice xcheck latency \
+  reset-edges model handoff
 
 # $(call ci_step,NAME,COMMAND)
 define ci_step
@@ -62,6 +63,9 @@ ci-xcheck:
 
 ci-latency:
 	$(call ci_step,latency,scripts/latency_check.sh)
+
+ci-reset-edges:
+	$(call ci_step,reset-edges,scripts/reset_edges.sh)
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
