@@ -174,8 +174,10 @@ module reset_edges_tb;
 
   always @(posedge clk) begin
     edge_seen = 1'b1;
+    // An acknowledge in either stage of the pclk synchronizer will still be taken.
     snapshot_held = (request_sync_before & acknowledge_before) |
-                    (dut.u_apb_regs.counter_request & dut.u_apb_regs.acknowledge);
+                    (dut.u_apb_regs.counter_request &
+                     (dut.u_apb_regs.acknowledge | dut.u_apb_regs.u_acknowledge_sync.stage1));
     if (frag_valid_before && frag_ready_before) begin
       taken++;
       if (!station_rst_n_before)
