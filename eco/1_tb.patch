@@ -1,8 +1,6 @@
-diff --git a/tb/wvac_tb.sv b/tb/wvac_tb.sv
-index 1e805ef..908c43e 100644
 --- a/tb/wvac_tb.sv
 +++ b/tb/wvac_tb.sv
-@@ -103,6 +103,7 @@ module wvac_tb;
+@@ -111,6 +111,7 @@
  
    // RUN STATE
    string       test_name = "";
@@ -10,7 +8,7 @@ index 1e805ef..908c43e 100644
    int          error_count = 0;
    longint      cycle_count = 0;
  
-@@ -509,7 +510,8 @@ module wvac_tb;
+@@ -544,7 +545,8 @@
    vector_maker maker = new;
  
    // REFERENCE MODEL
@@ -20,7 +18,7 @@ index 1e805ef..908c43e 100644
    function automatic void apply_vector(input vector_t v);
      logic [9:0] pixel;
      logic [63:0] word;
-@@ -517,7 +519,7 @@ module wvac_tb;
+@@ -552,7 +554,7 @@
        if (v.lane_en[i]) begin
          pixel = v.pixel[10*i +: 10];
          word = v.word[64*i +: 64];
@@ -29,7 +27,7 @@ index 1e805ef..908c43e 100644
            tile_words[pixel] = word;
        end
      end
-@@ -1179,7 +1181,7 @@ module wvac_tb;
+@@ -1260,7 +1262,7 @@
      int vectors;
      int markers;
      loaded = 1'b0;
@@ -38,8 +36,8 @@ index 1e805ef..908c43e 100644
      case_count[0] = '1;
      case_count[1] = '1;
      for (int i = 0; i < MAX_CASE_VECTORS; i++) begin
-@@ -1844,6 +1846,7 @@ module wvac_tb;
-     int seed;
+@@ -1969,6 +1971,7 @@
+     real watchdog_ns;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "";
 +    void'($value$plusargs("cases=%s", case_root));

@@ -1,6 +1,6 @@
 --- a/tb/wvac_tb.sv
 +++ b/tb/wvac_tb.sv
-@@ -181,6 +181,12 @@
+@@ -190,6 +190,12 @@
    logic [512:0]   case_beats [MAX_CASE_BEATS];
    logic [31:0]    case_count [2];
  
@@ -13,7 +13,7 @@
    // APB master
    bit          apb_judged = 1'b0;
    int          apb_reset_edges = 0;
-@@ -631,7 +637,10 @@
+@@ -668,7 +674,10 @@
        end
        expected_n = offer_file_n;
      end
@@ -25,7 +25,7 @@
      if (v.tile_end)
        end_tile();
  
-@@ -698,16 +707,25 @@
+@@ -735,16 +744,25 @@
      logic [63:0] actual_word;
      int span;
      real rate;
@@ -55,7 +55,7 @@
          end
        end
      end
-@@ -1230,12 +1248,38 @@
+@@ -1313,12 +1331,38 @@
      loaded = 1'b1;
    endtask
  
@@ -96,7 +96,7 @@
      names = '{"random_conflicts", "same_pixel", "markers", "aligned"};
      pad_markers = 1'b1;
      foreach (names[c]) begin
-@@ -1245,32 +1289,42 @@
+@@ -1328,32 +1372,42 @@
          rst_n = 1'b1;
          wait_core_ready();
        end
@@ -162,7 +162,7 @@
    // DR-1: marker followed at once by vectors on the marker's pixels
    // With the buffer select flipped at the edge after the marker's last write, the read of the next vector
    // at that edge went to the old buffer. The lower words then showed in the old tile's drain, and the
-@@ -1895,6 +1949,7 @@
+@@ -2024,6 +2078,7 @@
        "first_cycle": test_first_cycle();
        "registers": test_registers();
        "short_tiles": test_short_tiles();
