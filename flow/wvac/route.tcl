@@ -119,6 +119,11 @@ proc global_route {args} {
 proc balance_slice_clocks_on_routes {} {
   global block_dir
   source flow/wvac/clock_balance.tcl
+  # A delay buffer taken out through the database leaves the routed estimate invalid, and the next
+  # inserted buffer then stops with EST-0104, so here the resizer takes it out.
+  proc remove_delay_buffer {buffer} {
+    remove_buffers [$buffer getName]
+  }
   read_slice_insertion
   find_slice_clock_pins
   estimate_parasitics -global_routing
