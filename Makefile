@@ -156,7 +156,7 @@ include handoff.mk
 # and the target fails unless every step passed. The shell stops at a failing command, so each
 # step keeps its command's status before it writes it.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency \
+SIGNOFF_STEPS := signoff-wvac_slice signoff-wvac scan-shift flat-timing targets xcheck latency reset-edges \
   signoff-wvac_slice_eco signoff-wvac_eco ir-shares-eco
 .PHONY: signoff signoff-steps $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .step,$(SIGNOFF_STEPS)))
 
@@ -206,7 +206,7 @@ $(SIGNOFF_OUT)/targets.step: | $(SIGNOFF_OUT)/signoff-wvac.step
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets || status=$$?; echo $$status > $(SIGNOFF_OUT)/targets.status
 $(SIGNOFF_OUT)/ir-shares-eco.step: | $(SIGNOFF_OUT)/signoff-wvac_eco.step
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ir-shares-eco || status=$$?; echo $$status > $(SIGNOFF_OUT)/ir-shares-eco.status
-$(SIGNOFF_OUT)/xcheck.step $(SIGNOFF_OUT)/latency.step: $(SIGNOFF_OUT)/%.step:
+$(SIGNOFF_OUT)/xcheck.step $(SIGNOFF_OUT)/latency.step $(SIGNOFF_OUT)/reset-edges.step: $(SIGNOFF_OUT)/%.step:
 	status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $* || status=$$?; echo $$status > $(SIGNOFF_OUT)/$*.status
 
 images: runs/wvac_slice_place.png runs/wvac_place.png runs/wvac_congestion.png runs/wvac_slice_route.png runs/wvac_route.png
