@@ -36,6 +36,13 @@ foreach module $synth_blackboxes {
 }
 hierarchy -check -top $block
 
+# KEPT REGISTERS
+# A keep on a register's wire does not stop opt_merge, so the flop that drives it is marked too.
+if {[info exists synth_keep_registers] && $synth_keep_registers} {
+  yosys proc
+  setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+}
+
 # GENERIC SYNTHESIS
 synth -top $block -flatten -noabc -run :fine -extra-map +/choices/kogge-stone.v
 synth -top $block -flatten -noabc -run fine: -extra-map +/choices/kogge-stone.v
