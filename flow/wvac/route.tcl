@@ -30,6 +30,15 @@ proc repair_timing {args} {
   restore_fences $fences
 }
 
+# The design repair at the global route inserts buffers on the nets into the input station too, and
+# stopped with DPL-0036 there once the station's reset and busy flag came from across the die.
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  set fences [lift_fences]
+  flow_repair_design {*}$args
+  restore_fences $fences
+}
+
 # FENCES DURING REPAIR
 # The resizer legalizes its own new cells, and those cells join no group. At the third pass's global
 # route, hold repair put 409 buffers on the capture registers' scan hops inside the input station's
