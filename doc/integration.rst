@@ -125,12 +125,19 @@ Power and static IR drop
 ===================================================  ==========================  ===========================
 Figure                                               Value                       Source
 ===================================================  ==========================  ===========================
-slice power, sustained workload                      87.0 mW (estimate)          slice's sign-off
-block power in the top's sign-off                    392.5 mW (estimate)         *Sign-off*
+slice power, sustained workload                      87.3 mW (estimate)          slice's sign-off
+block power in the top's sign-off                    394.7 mW (estimate)         top's sign-off
 slice static drop, VDD / VSS (share 1%)              0.67% / 0.64% (estimate)    slice's sign-off
-top's own static drop, VDD / VSS (share 2%)          1.23% / 1.02% (estimate)    *Sign-off*, total less slice
-both levels, VDD / VSS (limit 3%)                    1.9% / 1.66% (estimate)     *Sign-off*
+top's own static drop, VDD / VSS (share 2%)          1.24% / 1.03% (estimate)    top's sign-off
+both levels, VDD / VSS (limit 3%)                    1.9% / 1.66% (estimate)     ``make targets``
+ECO slice power, sustained workload                  89.9 mW (estimate)          ECO slice's sign-off
+block power in the ECO top's sign-off                405.2 mW (estimate)         ECO top's sign-off
+ECO top's own static drop, VDD / VSS                 1.27% / 1.06% (estimate)    ECO top's sign-off
+ECO build, both levels, VDD / VSS                    1.94% / 1.69% (estimate)    ``make ir-shares-eco``
 ===================================================  ==========================  ===========================
+
+Every figure in this table comes from the seventh build (record *Top RTL mend and the seventh build*). The ECO slice's drop
+equals the frozen slice's to the figures shown.
 
 The plan counted 166 mW for the block, and the records do not explain the difference. The slice's figures take
 2 mW for each bank macro on top of its model. The top's drop analysis loads each slice as one block at its own
@@ -204,8 +211,8 @@ slice die                                187.056 x 95.04 um            187.056 x
 slice abstract (LEF)                     as handed over                the same text
 merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   +22.7 / +66.6 ps, extracted
 slice setup and hold at sign-off         +4.3 / +10.0 ps               +1.3 / +7.6 ps
-top on the slice's views                 SIGNOFF FAIL (slack)          SIGNOFF FAIL (slack, 12 slew
-                                                                       pins, frozen check)
+top on the slice's views                 SIGNOFF OPEN (slack, 3 slew   SIGNOFF OPEN (slack, 12 slew
+                                         pins)                         pins, frozen check)
 scan chain length in the slice           1,797 to 1,798                1,861 to 1,862
 =======================================  ============================  ============================
 
@@ -216,8 +223,8 @@ forms of the route. It was then re-placed from the patched RTL with the slice's 
 at the frozen size: that layout keeps the frozen slice's ports, pin shapes, pin order and outline, and signs
 off (SIGNOFF PASS). Its abstract is the same text as the frozen slice's, so the top's floorplan and routes over
 the slices stand. On the ECO slice's timing views the top keeps its own slack misses, and 12 of its nets go
-over the slew limit at SS (worst 0.352 ns), which resizing their drivers in the top would mend; that change
-has not been made, so the ECO top is not signed off. In the re-placed form the 256 added flip-flops (the low
+over the slew limit at SS (worst 0.395 ns, against 3 on the frozen slice's views), which resizing their
+drivers in the top would mend; that change has not been made, so the ECO top is not signed off. In the re-placed form the 256 added flip-flops (the low
 halves of the banks' forward registers) are scan flops on the slice's four chains, each 64 flops longer, so
 the top's chains through the slices grow by 64 flops each. Every bench run and the tie run pass on the ECO's
 RTL at both levels. The ECO build's hand-off (``make handoff HANDOFF_BUILD=eco``) hands over the ECO slice's
@@ -227,25 +234,26 @@ database as ``wvac_slice_eco.odb``.
 Known misses and estimates
 ==========================
 
-The slice is signed off and the top is not, so the block is not signed off. In the fifth whole build
-(record *Whole builds with make signoff*) the slice's run ends in SIGNOFF PASS. The top's ends in SIGNOFF FAIL
-on slack (its clocks and electrical checks failed only on pending rows that no longer had a miss, since
-removed). Every miss is listed in the project's pending list:
+The slice and the ECO slice are signed off and the top and the ECO top are not, so the block is not signed
+off. In the seventh build (record *Top RTL mend and the seventh build*) both slices' runs end in SIGNOFF PASS,
+and both tops' in SIGNOFF OPEN, every miss being listed in the project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-top setup at SS                              -43.3 ps, 77 endpoints, worst from the core reset
-                                             synchronizer to the counters' clock gate enables; fragment
-                                             inputs -32.8 ps
-top hold at the fragment inputs              -12.8 ps at SS, -21.8 ps at TT, -25.7 ps at FF (1,063
+top setup at SS                              -50.2 ps, 386 endpoints: fragment inputs, the input station's
+                                             capture to count-hits stage (-47.7 ps), the core reset
+                                             synchronizer to the counters' clock gate enables (-42.7 ps)
+top hold at the fragment inputs              -30.4 ps at SS, -28.3 ps at TT, -30.2 ps at FF (697
                                              endpoints), in both modes
-flat timing across both levels               see the record of the fifth build
+top data pins over the slew limit at SS      3 (worst 0.333 ns); 12 on the ECO slice's views (worst
+                                             0.395 ns)
+flat timing across both levels               setup -74.2 ps at SS, hold -25.6 ps at FF
 ===========================================  ==============================================================
 
 Read against the budgets, the fragment inputs' setup miss means that the fragment source would have to
-present its outputs about 33 ps earlier than its budget allows, and the hold miss that it would have to hold
-them about 26 ps past the mean clock arrival at FF, until the block is mended. The internal setup miss is not
+present its outputs about 50 ps earlier than its budget allows, and the hold miss that it would have to hold
+them about 30 ps past the mean clock arrival at FF, until the block is mended. The other setup misses are not
 on a port. The fragment inputs' window is set by the 5% derate on the whole clock latency with no common-path
 credit, and by the capture registers' clock offsets from the mean, which have opposite signs at SS and FF
 (record *Wide clock branches and the fragment input window*).

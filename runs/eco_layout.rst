@@ -519,8 +519,11 @@ The rest of the run::
     SIGNOFF FAIL wvac_eco (not signed off): 26 passed; failed: frozen, slack, electrical, levels; not applicable: antenna, rebuilt, faults, record
 
 The run took 82 minutes at 6 jobs beside the top's other sign-off. Equivalence, the RTL proof, LVS, DRC on
-sampled windows, routing, IR, clocks, bench, coverage, mutants and gate simulation passed, and 18 figures
-went to ``runs/signoff.csv``. The levels check looked for a passing run of the slice under the slice's own
+sampled windows, routing, clocks, bench, coverage, mutants and gate simulation passed. The IR check passed
+too, but it measured nothing of the slices: with no slice run found, the block's power came to 45.1 mW
+against 394.5 mW on the frozen slice, so no slice current was on the top's grid. The whole run of the
+seventh build, with each slice at its run's power, replaces it (runs/top_rtl_mend.rst, *ECO top power and
+IR drop*). The levels check looked for a passing run of the slice under the slice's own
 name and found the frozen slice's, which judged another GDS; the ECO slice's run stands under
 ``build/signoff/wvac_slice_eco``. ``signoff/wvac_eco.toml`` now names that run's report for the slice
 (``report`` under its ``[[macro]]``), and ``signoff run signoff/wvac_eco.toml --only levels`` with its own
@@ -545,8 +548,8 @@ Not run on the ECO
 
 - ``make signoff`` in one piece with the ECO steps; the slice, the ECO slice and the ECO top ran here as
   separate commands in separate build folders.
-- Flat timing, scan shift, targets and IR shares on the ECO build.
-- The ECO top on a top built again at the commits after the fifth build.
+- Flat timing, scan shift and targets on the ECO build. The IR shares and the ECO top on a top built again
+  ran in the seventh build (runs/top_rtl_mend.rst).
 
 
 Run times

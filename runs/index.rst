@@ -111,6 +111,14 @@ ECO in the frozen core         slice  route          -72.5     -14,198   +1.3 FF
 ECO in the frozen core         slice  final          +3.4      0         +8.2 FF    0         --   --          eco_layout.rst
 ECO in the frozen core         slice  sign-off       +1.3      0         +7.6 FF    0         0    8,325       eco_layout.rst
 ECO top on the ECO slice       top    sign-off       -43.3     -550      -25.7 FF   0         0    --          eco_layout.rst
+seventh, merged resets         top    clock tree     -120.7    -324.5    --         --        --   --          top_rtl_mend.rst
+seventh build                  top    clock tree     -0.8      -0.8      --         --        --   --          top_rtl_mend.rst
+seventh build                  top    global route   -10.9     -52.8     -36.4 FF   0         --   --          top_rtl_mend.rst
+seventh build                  top    final          -47.7     --        -29.6 FF   0         0    --          top_rtl_mend.rst
+seventh build                  slice  sign-off       +4.3      0         +10.0 FF   0         0    7,367       top_rtl_mend.rst
+seventh build, ECO slice       slice  sign-off       +1.3      0         +7.6 FF    0         0    8,325       top_rtl_mend.rst
+seventh build                  top    sign-off       -50.2     -3,710    -30.2 FF   0         0    7,487       top_rtl_mend.rst
+seventh build, ECO top         top    sign-off       -50.2     -3,710    -30.2 FF   0         0    7,487       top_rtl_mend.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
@@ -129,6 +137,10 @@ its sign-off row.
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.
 
-runs/signoff.csv holds the main figures of each level's latest full sign-off run; the top's are those of the
-sixth, partial build without the post-route setup step, while the README's table keeps the fifth build's. It is written by
-``signoff run --record`` and compared by the sign-off's record check; it is not edited by hand.
+runs/signoff.csv holds the main figures of each level's latest full sign-off run, all from the seventh build, as
+is the README's table. Each run wrote its own rows with ``signoff run --record``; the top's and the ECO top's
+ran side by side in two checkouts of one commit, and their rows were joined into one file.
+
+The seventh build's first clock-tree row is from the netlist in which synthesis had merged the reset registers
+(runs/top_rtl_mend.rst); its global-route WNS and TNS are the fragment inputs' and ``clk``'s together, and its
+final row's WNS is the input station's count stage (``clk`` -42.7 ps, fragment inputs -47.5 ps).
