@@ -17,7 +17,7 @@ Run records are in [runs/](runs/).
 Every figure below comes from the seventh build (runs/top_rtl_mend.rst), made on this machine from an empty
 build folder with the stages started as separate `make` targets and the sign-off runs as the `signoff run`
 commands of `make signoff`, not as one `make signoff`. The slice and the re-placed ECO slice ran from commit
-`8743d37` (their inputs are the same at the later commits) and repeated the earlier builds to the picosecond.
+`8743d37` (their netlists come out the same at the later commits) and repeated the earlier builds to the picosecond.
 The top ran from the RTL of commit `a0afec5` and the flow of commit `cd09d97`, after its global-route stage had
 stopped three times on flow faults (mended in `f296a8f`, `3405848` and `cd09d97`); the project's own checks ran
 at `cd09d97`. The slice and the ECO slice are signed off (SIGNOFF PASS); the top and the ECO top are not
