@@ -252,15 +252,16 @@ summary=$dir/summary.txt
   echo "top: $top_netlist"
   echo "slice: $slice_netlist"
   echo
-  printf "%-6s %-6s %12s %12s %8s %12s %12s %8s %10s %8s %9s\n" mode corner setup_wns_ps setup_tns_ps failing \
-    hold_wns_ps hold_tns_ps failing unclocked time_s peak_MB
+  printf "%-6s %-6s %12s %12s %8s %12s %12s %8s %10s %10s %10s %8s %9s\n" mode corner setup_wns_ps setup_tns_ps failing \
+    hold_wns_ps hold_tns_ps failing slew_over slew_ps unclocked time_s peak_MB
   for corner in $corners; do
     for mode in $modes; do
       name=${mode}_$corner
       read -r seconds kilobytes < <(tail -n 1 "$dir/$name.time" 2> /dev/null) || { seconds=-; kilobytes=-; }
-      printf "%-6s %-6s %12s %12s %8s %12s %12s %8s %10s %8s %9s\n" "$mode" "$corner" \
+      printf "%-6s %-6s %12s %12s %8s %12s %12s %8s %10s %10s %10s %8s %9s\n" "$mode" "$corner" \
         "$(value "$name" setup_wns_ps)" "$(value "$name" setup_tns_ps)" "$(value "$name" setup_failing)" \
         "$(value "$name" hold_wns_ps)" "$(value "$name" hold_tns_ps)" "$(value "$name" hold_failing)" \
+        "$(value "$name" slew_pins_over)" "$(value "$name" slew_worst_ps)" \
         "$(value "$name" unclocked_registers)" "$seconds" "$([[ $kilobytes == - ]] && echo - || echo $((kilobytes / 1024)))"
     done
   done
@@ -285,6 +286,7 @@ summary=$dir/summary.txt
 
   echo
   negative=()
+  slewed=()
   unclocked=()
   for corner in $corners; do
     for mode in $modes; do
@@ -293,6 +295,8 @@ summary=$dir/summary.txt
         number=$(value "$name" $key)
         [[ $number == -[0-9]* ]] && negative+=("$mode $corner $key $number")
       done
+      number=$(value "$name" slew_pins_over)
+      [[ $number == 0 || $number == - ]] || slewed+=("$mode $corner $number pins, worst $(value "$name" slew_worst_ps) ps")
       number=$(value "$name" unclocked_registers)
       [[ $number == 0 || $number == - ]] || unclocked+=("$mode $corner $number register clock pins")
       if [[ $(cat "$dir/$name.rc" 2> /dev/null) != 0 ]] || ! grep -q "^complete 1$" "$dir/$name.values" 2> /dev/null \
@@ -306,6 +310,10 @@ summary=$dir/summary.txt
     printf "  %s\n" "${negative[@]}"
   elif ((${#failed[@]} == 0)); then
     echo "No slack figure is negative."
+  fi
+  if ((${#slewed[@]})); then
+    echo "OVER THE SLEW LIMIT:"
+    printf "  %s\n" "${slewed[@]}"
   fi
   if ((${#unclocked[@]})); then
     echo "UNCLOCKED (no clock reaches them, so their paths are not timed):"
@@ -324,6 +332,6 @@ if ((${#failed[@]})); then
   done
   fail "${#failed[@]} runs failed"
 fi
-if ((${#negative[@]} || ${#unclocked[@]})); then
-  fail "${#negative[@]} negative slack figures and ${#unclocked[@]} runs with unclocked registers"
+if ((${#negative[@]} || ${#slewed[@]} || ${#unclocked[@]})); then
+  fail "${#negative[@]} negative slack figures, ${#slewed[@]} runs with pins over the slew limit and ${#unclocked[@]} runs with unclocked registers"
 fi

@@ -495,6 +495,60 @@ section "HOLD" {
 }
 progress "reported hold"
 
+# Pins over their Liberty slew limit, by level. The slices' views give their input pins no limit, so the top
+# judges no wire into a slice by the cells behind the pin, and only the flat netlist shows them.
+section "SLEW" {
+  foreach region [concat $regions all] {
+    set over($region) 0
+    set worst($region) ""
+    set worst_pin($region) ""
+  }
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators -digits 1} error]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "report_check_types: $error"
+  }
+  set listed {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} [string trim $line] -> name limit slew slack]} {
+      continue
+    }
+    if {[dict exists $listed $name]} {
+      continue
+    }
+    dict set listed $name [list $slew $limit]
+    foreach region [list [region_of $name] all] {
+      incr over($region)
+      if {$worst($region) eq "" || $slew > $worst($region)} {
+        set worst($region) $slew
+        set worst_pin($region) $name
+      }
+    }
+  }
+  if {$over(all) == 0 && [regexp {VIOLATED} $text]} {
+    error "a slew violation that the report's lines do not give"
+  }
+  puts $report [format "  %-9s %10s %10s   %s" level pins_over worst_ps "worst pin"]
+  foreach region [concat $regions all] {
+    puts $report [format "  %-9s %10d %10s   %s" $region $over($region) \
+      [expr {$worst($region) eq "" ? "-" : [ps $worst($region)]}] $worst_pin($region)]
+  }
+  if {$over(all)} {
+    set entries {}
+    dict for {name figures} $listed {
+      lappend entries [list [lindex $figures 0] [lindex $figures 1] $name]
+    }
+    puts $report "\n  Pins over the limit, worst first[expr {$over(all) > 50 ? " (50 of $over(all))" : ""}]"
+    foreach entry [lrange [lsort -real -decreasing -index 0 $entries] 0 49] {
+      puts $report [format "  %9s %9s   %s" [ps [lindex $entry 0]] [ps [lindex $entry 1]] [lindex $entry 2]]
+    }
+  }
+  value slew_pins_over $over(all)
+  value slew_worst_ps [expr {$worst(all) eq "" ? 0 : [ps $worst(all)]}]
+}
+progress "reported slew"
+
 section "CLOCK REACH" {
   # A clock gate whose test enable is held at 1 by case analysis passes no active edge in OpenSTA.
   set reached {}
