@@ -77,15 +77,28 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
 	$(call top_backend_openroad,5_2_repair_repair,flow/lib/post_route_repair.tcl,REPAIR_STEP=repair REPAIR_ROUND=1)
 	$(call top_backend_openroad,5_2_repair_route_full,flow/lib/full_route.tcl,REPAIR_ROUND=1)
 
+# HOLD ECO
+# Delay cells at the hold endpoints that the post-route repair left, on the repaired top's extracted
+# parasitics, and then a full route of every signal net on the kept guides, as after the repair.
+TOP_HOLD_ECO_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/hold_eco.tcl flow/lib/post_route_repair.tcl \
+  flow/lib/full_route.tcl flow/lib/corners.tcl flow/wvac/cts.tcl flow/wvac/route.tcl flow/wvac/hold_guard.tcl
+$(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/5_2_repair.odb $(TOP_HOLD_ECO_INPUTS) FORCE
+	$(top_backend_stamp)
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/stamps/hold_eco
+	$(call top_backend_openroad,5_3_hold_eco_extract,flow/lib/post_route_repair.tcl,REPAIR_STEP=extract REPAIR_ROUND=2)
+	$(call top_backend_openroad,5_3_hold_eco,flow/wvac/hold_eco.tcl)
+	$(call top_backend_openroad,5_3_hold_eco_route_full,flow/lib/full_route.tcl,REPAIR_ROUND=2)
+
 # FILL, FINAL DATABASE AND GDS
-# TOP_FINAL_SOURCE = repair takes the repaired database to the final stage, in a folder of its own
-# where 5_route.odb links to it, as for the slice. The GDS takes the slice's layout from the routed
+# TOP_FINAL_SOURCE = eco takes the hold ECO's database to the final stage (repair the repaired one), in a
+# folder of its own where 5_route.odb links to it, as for the slice. The GDS takes the slice's layout from the routed
 # slice, so it waits for that run.
-TOP_FINAL_SOURCE ?= repair
+TOP_FINAL_SOURCE ?= eco
 TOP_FINAL_DB_route := $(TOP_DIR)/5_route.odb
 TOP_FINAL_DB_repair := $(TOP_DIR)/5_2_repair.odb
+TOP_FINAL_DB_eco := $(TOP_DIR)/5_3_repair.odb
 TOP_FINAL_DIR := $(TOP_DIR)/final_from_$(TOP_FINAL_SOURCE)
-$(if $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)),,$(error TOP_FINAL_SOURCE must be route or repair, not $(TOP_FINAL_SOURCE)))
+$(if $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)),,$(error TOP_FINAL_SOURCE must be route, repair or eco, not $(TOP_FINAL_SOURCE)))
 
 $(TOP_DIR)/stamps/final: $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)) $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/finish.tcl \
     flow/lib/corners.tcl FORCE
@@ -111,10 +124,11 @@ runs/wvac_route.png: $(TOP_DIR)/6_final.odb flow/lib/image.py flow/lib/image_def
 	$(call top_backend_openroad,image_route,flow/lib/image_def.tcl,STAGE=6_final)
 	$(TOP_BACKEND_ENV) IMAGE=$@ $(PYTHON_EXE) flow/lib/image.py > $(TOP_DIR)/logs/image_route.log 2>&1
 
-.PHONY: wvac-cts wvac-route_global wvac-route wvac-repair wvac-final wvac-gds
+.PHONY: wvac-cts wvac-route_global wvac-route wvac-repair wvac-hold-eco wvac-final wvac-gds
 wvac-cts: $(TOP_DIR)/4_cts.odb
 wvac-route_global: $(TOP_DIR)/5_1_global_route.odb
 wvac-route: $(TOP_DIR)/5_route.odb
 wvac-repair: $(TOP_DIR)/5_2_repair.odb
+wvac-hold-eco: $(TOP_DIR)/5_3_repair.odb
 wvac-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v
 wvac-gds: $(TOP_DIR)/6_final.gds
