@@ -23,9 +23,14 @@ report_corner_slack $block_dir/reports/hold_eco_before.txt $corners
 # data reaches through a few cells and which are clocked about 120 ps after the slice's drain
 # registers. Flat timing read those paths about 15 ps worse than the slice's views do, so an endpoint
 # whose worst hold path at FF starts in a slice gets delay cells at its D pin up to a target of 20 ps,
-# and any other endpoint up to 0 ps, as long as its setup at SS keeps the reserve. The fragment
-# inputs' registers have no setup room and are left as they are. A target of 20 ps for every endpoint
-# would have taken 5,190 cells, nearly all for registers of the drain FIFO and the vector stations.
+# and any other endpoint up to 0 ps, as long as its setup at SS keeps the reserve. A target of 20 ps
+# for every endpoint would have taken 5,190 cells, nearly all for registers of the drain FIFO and the
+# vector stations.
+#
+# Endpoints whose worst hold path starts at an input port are left alone. The first run of this stage
+# put HB1 cells at four fragment capture registers with 50 to 56 ps of setup, the legalizer found room
+# for them only 35 to 37 um away in the full input station, and the fragment inputs fell from -7.2 to
+# -85.9 ps of setup at SS after the route.
 set eco_hold_target 0.0
 set eco_slice_hold_target 20.0
 set eco_setup_reserve 30.0
@@ -52,6 +57,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 
+set port_names [dict create]
+foreach port [get_ports *] {
+  dict set port_names [get_full_name $port] 1
+}
 set changed_nets {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set pins {}
@@ -59,6 +68,9 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       -unique_paths_to_endpoint -slack_max $eco_slice_hold_target] {
     set start [get_full_name [get_property $path startpoint]]
     set target [expr {[string match u_slice* $start] ? $eco_slice_hold_target : $eco_hold_target}]
+    if {[dict exists $port_names $start]} {
+      continue
+    }
     if {[get_property $path slack] < $target} {
       lappend pins [list [get_property $path endpoint] [get_property $path slack] $target $start]
     }
