@@ -137,8 +137,9 @@ ECO top's own static drop, VDD / VSS                 1.27% / 1.06% (estimate)   
 ECO build, both levels, VDD / VSS                    1.94% / 1.69% (estimate)    ``make ir-shares-eco``
 ===================================================  ==========================  ===========================
 
-Every figure in this table comes from the eighth build (record *One-edge core reset and the eighth build*), whose
-slices are the seventh build's signed off again. The ECO slice's drop equals the frozen slice's to the figures
+Every figure in this table comes from the eighth build with the top's hold ECO (records *One-edge core reset and
+the eighth build* and *Hold ECO on the routed top, and slew at the slices' input pins*), whose slices are the
+seventh build's signed off again. The ECO slice's drop equals the frozen slice's to the figures
 shown.
 
 The plan counted 166 mW for the block, and the records do not explain the difference. The slice's figures take
@@ -213,8 +214,8 @@ slice die                                187.056 x 95.04 um            187.056 x
 slice abstract (LEF)                     as handed over                the same text
 merge and bank-loop setup slack, SS      +66.0 / +71.5 ps, extracted   +22.7 / +66.6 ps, extracted
 slice setup and hold at sign-off         +4.3 / +10.0 ps               +1.3 / +7.6 ps
-top on the slice's views                 SIGNOFF OPEN (slack, 3 slew   SIGNOFF OPEN (slack, 12 slew
-                                         pins)                         pins, frozen check)
+top on the slice's views                 SIGNOFF OPEN (slack)          SIGNOFF OPEN (slack, 12 slew
+                                                                       pins, frozen check)
 scan chain length in the slice           1,797 to 1,798                1,861 to 1,862
 =======================================  ============================  ============================
 
@@ -225,8 +226,9 @@ forms of the route. It was then re-placed from the patched RTL with the slice's 
 at the frozen size: that layout keeps the frozen slice's ports, pin shapes, pin order and outline, and signs
 off (SIGNOFF PASS). Its abstract is the same text as the frozen slice's, so the top's floorplan and routes over
 the slices stand. On the ECO slice's timing views the top keeps its own slack misses, and 12 of its nets go
-over the slew limit at SS (worst 0.395 ns, against 3 on the frozen slice's views), which resizing their
-drivers in the top would mend; that change has not been made, so the ECO top is not signed off. In the re-placed form the 256 added flip-flops (the low
+over the slew limit at SS (worst 0.406 ns, against none on the frozen slice's views, record *Hold ECO on the
+routed top, and slew at the slices' input pins*), which buffering those nets in the top would mend; that
+change has not been made, so the ECO top is not signed off. In the re-placed form the 256 added flip-flops (the low
 halves of the banks' forward registers) are scan flops on the slice's four chains, each 64 flops longer, so
 the top's chains through the slices grow by 64 flops each. Every bench run and the tie run pass on the ECO's
 RTL at both levels. The ECO build's hand-off (``make handoff HANDOFF_BUILD=eco``) hands over the ECO slice's
@@ -237,28 +239,28 @@ Known misses and estimates
 ==========================
 
 The slice and the ECO slice are signed off and the top and the ECO top are not, so the block is not signed
-off. In the eighth build (record *One-edge core reset and the eighth build*) both slices' runs end in SIGNOFF
-PASS, and both tops' in SIGNOFF OPEN, every miss being listed in the project's pending list:
+off. In the eighth build with the top's hold ECO (records *One-edge core reset and the eighth build* and *Hold
+ECO on the routed top, and slew at the slices' input pins*) both slices' runs end in SIGNOFF PASS, and both
+tops' in SIGNOFF OPEN, every miss being listed in the project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-top setup at SS                              -5.4 ps, 11 endpoints: four fragment inputs, six
-                                             ``flush_data`` registers from ``flush_ready`` (-3.1 ps), one
-                                             count-hits register (-0.8 ps)
-top hold                                     -9.8 ps at SS and -16.7 ps at TT on the fragment inputs;
-                                             -24.3 ps at FF (315 endpoints) on 20 east return station
-                                             registers fed by ``u_slice3`` and on the fragment inputs
-                                             (-17.5 ps); in both modes
-ECO top data pins over the slew limit at SS  10 (worst 0.403 ns); none on the frozen slice's views
-flat timing across both levels               setup -21.5 ps at SS, hold -39.4 ps at FF (east return station
-                                             registers from ``u_slice3``)
+top setup at SS                              -7.3 ps, 6 endpoints, fragment inputs
+top hold                                     -10.2 ps at SS, -17.5 ps at TT and -18.3 ps at FF (323
+                                             endpoints), fragment inputs, in both modes
+ECO top data pins over the slew limit at SS  12 (worst 0.406 ns); none on the frozen slice's views
+flat timing across both levels               setup -20.2 ps at SS, hold -32.1 ps at FF (fragment inputs)
+slices' input pins, flat                     1,488 pins inside the slices over the 320 ps slew limit at SS
+                                             (worst 728.7 ps), nearly all behind the east pair's
+                                             input pins
 ===========================================  ==============================================================
 
 Read against the budgets, the fragment inputs' setup miss means that the fragment source would have to
-present its outputs about 5 ps earlier than its budget allows, and the hold miss that it would have to hold
+present its outputs about 7 ps earlier than its budget allows, and the hold miss that it would have to hold
 them about 18 ps past the mean clock arrival at FF, until the block is mended. The other misses are not on a
-port. The fragment inputs' window is set by the 5% derate on the whole clock latency with no common-path
+port. The slices' input pins see the slow edges because their views carry no slew limit, so a top that
+instantiates the slice elsewhere must hold those wires to the library's limit by its own means. The fragment inputs' window is set by the 5% derate on the whole clock latency with no common-path
 credit, and by the capture registers' clock offsets from the mean, which have opposite signs at SS and FF
 (record *Wide clock branches and the fragment input window*).
 

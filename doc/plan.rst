@@ -718,6 +718,15 @@ attempt can find new pins, so after the third every signal net is routed again o
 database keeps. Each of the top's incremental routes that ran to its end so stopped, five in the two whole
 builds, so the top routes every signal net again at once.
 
+The top's round is followed by a hold ECO on its routed database. The round's hold step stalls on the east
+return station's registers, which the slices' drain data reaches through a few cells and which are clocked
+about 120 ps after the slices' drain registers at FF, and flat timing reads those paths about 15 ps worse
+than the slice's models do. The ECO gives each endpoint whose worst hold path at FF starts in a slice and
+keeps less than 20 ps, or starts in the top and misses, SLVT delay cells at its D pin (HB1, or HB3 for more
+than 11 ps) while its setup at SS keeps 30 ps beyond the cell. Only those cells are legalized, and every
+signal net is routed again. Endpoints fed from input ports are left out, because in the full input station
+such a cell was legalized 35 um from its pin (runs/top_hold_eco.rst).
+
 The slice's final database then gets a threshold trim. A cell's three flavours share footprint and pins, so
 a swap changes no wire: a setup miss at SS takes its path's cells to a faster flavour and a hold miss at FF to a
 slower one, and a swap stays only where its endpoint gains and the other check through the cell keeps its

@@ -128,6 +128,11 @@ eighth build                   slice  sign-off       +4.3      0         +10.0 F
 eighth build, ECO slice        slice  sign-off       +1.3      0         +7.6 FF    0         0    8,325       top_short_reset.rst
 eighth build                   top    sign-off       -5.4      -25       -24.3 FF   0         0    7,443       top_short_reset.rst
 eighth build, ECO top          top    sign-off       -5.4      -25       -17.5 FF   0         0    7,443       top_short_reset.rst
+hold ECO, ports not excluded   top    final          -85.9     --        -17.4 FF   0         0    --          top_hold_eco.rst
+hold ECO                       top    hold ECO       -7.2      --        -18.0 FF   --        --   --          top_hold_eco.rst
+hold ECO                       top    final          -7.7      --        -18.3 FF   0         0    --          top_hold_eco.rst
+hold ECO                       top    sign-off       -7.3      -21       -18.3 FF   0         0    7,462       top_hold_eco.rst
+hold ECO, ECO top              top    sign-off       -7.3      -21       -18.3 FF   0         0    7,462       top_hold_eco.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
@@ -143,12 +148,15 @@ without the post-route setup step is the same routed database repaired again, an
 inputs' (clk -27.7 ps, TNS -717.6 ps). The ECO slice rows in the frozen core are the flow's reports up to
 its sign-off row. The eighth build's rows up to its final row are the flow's reports (WNS the worst group at SS);
 its repair row is the flow's estimate after the repair without the fragment input guard, which was stopped there.
+The hold ECO rows are the flow's reports on the eighth build's repaired top; the hold ECO row is the estimate
+before the route, and the first final row is the run that still let delay cells onto fragment capture
+registers.
 
 The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451 cells) ran on the RTL of the
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.
 
-runs/signoff.csv holds the main figures of each level's latest full sign-off run, all from the eighth build, as
-is the README's table. Each run wrote its own rows with ``signoff run --record``; the top's and the ECO top's
+runs/signoff.csv holds the main figures of each level's latest full sign-off run, all from the eighth build (the
+top's and the ECO top's after its hold ECO), as is the README's table. Each run wrote its own rows with ``signoff run --record``; the top's and the ECO top's
 ran side by side in two checkouts with the same RTL, flow and constraints, and their rows were joined into
 one file.
 

@@ -4,37 +4,37 @@ wvac,bench_cycles,3170
 wvac,bench_drain_beats_per_cycle,1
 wvac,bench_steady_end_ns,2404.3
 wvac,bench_steady_start_ns,356.934
-wvac,cell_area_um2,7442.97
+wvac,cell_area_um2,7461.93
 wvac,core_area_um2,111721
 wvac,die_area_um2,112929
 wvac,excepted_endpoints,316
 wvac,exceptions,16
-wvac,hold_slack_ns,-0.024302
+wvac,hold_slack_ns,-0.018252
 wvac,max_delays_ns,15.889
 wvac,period_ns,0.889
-wvac,power_mw,393.686
-wvac,setup_slack_ns,-0.005449
+wvac,power_mw,393.722
+wvac,setup_slack_ns,-0.007298
 wvac,synth_cells,30142
 wvac,timed_endpoints,53868
-wvac,wire_length_um,971759
+wvac,wire_length_um,972184
 wvac_eco,bench_aligned_vectors_per_cycle,1
 wvac_eco,bench_cycles,3170
 wvac_eco,bench_drain_beats_per_cycle,1
 wvac_eco,bench_steady_end_ns,2404.3
 wvac_eco,bench_steady_start_ns,356.934
-wvac_eco,cell_area_um2,7442.97
+wvac_eco,cell_area_um2,7461.93
 wvac_eco,core_area_um2,111721
 wvac_eco,die_area_um2,112929
 wvac_eco,excepted_endpoints,316
 wvac_eco,exceptions,16
-wvac_eco,hold_slack_ns,-0.017544
+wvac_eco,hold_slack_ns,-0.018252
 wvac_eco,max_delays_ns,15.889
 wvac_eco,period_ns,0.889
-wvac_eco,power_mw,404.193
-wvac_eco,setup_slack_ns,-0.005449
+wvac_eco,power_mw,404.229
+wvac_eco,setup_slack_ns,-0.007298
 wvac_eco,synth_cells,30142
 wvac_eco,timed_endpoints,53868
-wvac_eco,wire_length_um,971759
+wvac_eco,wire_length_um,972184
 wvac_slice,bench_aligned_vectors_per_cycle,1
 wvac_slice,bench_cycles,3170
 wvac_slice,bench_drain_beats_per_cycle,1

@@ -14,16 +14,18 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below comes from the eighth build (runs/top_short_reset.rst), made on this machine with the stages
-started as separate `make` targets and the sign-off runs as the `signoff run` commands of `make signoff`, not as
-one `make signoff`. The slice and the re-placed ECO slice are the seventh build's, made from an empty build folder
-at commit `8743d37` (runs/top_rtl_mend.rst); their netlists come out the same at the later commits, so their later
-stages did not run again, and both were signed off again on the eighth build's RTL. The top was laid out again
-from the RTL of commit `1015e3d`, with the flow of commit `906ff44` up to its detailed route and of `be71601` from
-its post-route repair on (`5e40ee1` rewords that stage's comment only, so a rebuild runs the stage again). The
-slice and the ECO slice are signed off (SIGNOFF PASS); the top and the ECO top are not (SIGNOFF OPEN: slack, and
-for the ECO top slew and its frozen check, each listed in signoff/pending), so the design is not signed off. The
-table's ECO rows rest on the ECO's patched copy of the RTL.
+Every figure below comes from the eighth build with the top's hold ECO (runs/top_short_reset.rst,
+runs/top_hold_eco.rst), made on this machine with the stages started as separate `make` targets and the sign-off
+runs as the `signoff run` commands of `make signoff`, not as one `make signoff`. The slice and the re-placed ECO
+slice are the seventh build's, made from an empty build folder at commit `8743d37` (runs/top_rtl_mend.rst); their
+netlists come out the same at the later commits, so their later stages did not run again, and both were signed
+off on the eighth build's RTL. The top was laid out again from the RTL of commit `1015e3d`, with the flow of
+commit `906ff44` up to its detailed route, its post-route repair from `5e40ee1` (which gave a database byte for
+byte equal to the one that `be71601` had made), and its hold ECO, final stage and GDS from `9d3acea`; the top's
+and the ECO top's sign-off ran at `9d3acea`. The slice and the ECO slice are signed off (SIGNOFF PASS); the top
+and the ECO top are not (SIGNOFF OPEN: slack, and for the ECO top slew and its frozen check, each listed in
+signoff/pending), so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the
+RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,15 +49,15 @@ table's ECO rows rest on the ECO's patched copy of the RTL.
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` |
 | ECO slice full sign-off, frozen core | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen ports, pins, pin order and outline kept; setup +1.3 ps, hold +7.6 ps; die 17,778 um2) | `signoff run signoff/wvac_slice_eco.toml --record`, runs/eco_layout.rst |
 | ECO slice merge and bank-loop headroom after the change | within the 60 ps kept (DR-5) | +22.7 / +66.6 ps (flow, extracted, final layout; estimate) | runs/eco_layout.rst |
-| ECO top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (levels and IR among them): the top's slack misses as below (hold -17.5 ps at FF on the ECO slice's views), 10 slew pins over 0.32 ns at SS (worst 0.403 ns), and the frozen check, which stops on a database equal to its start (tool row; `make eco-top-frozen` passes) | `signoff run signoff/wvac_eco.toml --record`, runs/top_short_reset.rst |
+| ECO top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (levels and IR among them): the top's slack misses as below, 12 slew pins over 0.32 ns at SS (worst 0.406 ns), and the frozen check, which stops on a database equal to its start (tool row; `make eco-top-frozen` passes) | `signoff run signoff/wvac_eco.toml --record`, runs/top_hold_eco.rst |
 | ECO top static IR drop | 2% (the top's share of 3%) | VDD 1.27%, VSS 1.06%, each ECO slice at its run's 89.9 mW (block 404.2 mW); with the ECO slice's 0.67% and 0.64%, 1.94% and 1.69% of the 3% in all (estimate) | ECO top sign-off and `make ir-shares-eco` |
-| top setup at SS, 889 ps, extracted | no miss | -5.4 ps, 11 endpoints (four fragment inputs; six `flush_data` registers from `flush_ready`, -3.1 ps; one count-hits register, -0.8 ps) | top sign-off |
-| top hold, extracted | no miss | -24.3 ps at FF (315 endpoints: the east return station's registers from `u_slice3`, and the fragment inputs at -17.5 ps), -16.7 ps at TT (52), -9.8 ps at SS (9), fragment inputs | top sign-off |
+| top setup at SS, 889 ps, extracted | no miss | -7.3 ps, 6 endpoints, fragment inputs | top sign-off |
+| top hold, extracted | no miss | -18.3 ps at FF (323 endpoints), -17.5 ps at TT (49), -10.2 ps at SS (10), fragment inputs | top sign-off |
 | top global-route overflow | none | 0 | runs/top_short_reset.rst |
-| top detailed route | no marker | 0 markers, also after the full route that follows the post-route repair | runs/top_short_reset.rst |
-| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 34.9 ps at SS (met); clock slew 53.2 ps at TT (met) | top sign-off |
+| top detailed route | no marker | 0 markers, also after the full routes that follow the post-route repair and the hold ECO | runs/top_short_reset.rst, runs/top_hold_eco.rst |
+| top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 36.2 ps at SS (met); clock slew 51.2 ps at TT (met) | top sign-off |
 | top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF OPEN with 28 checks passing (electrical, levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir, clocks among them); slack open in signoff/pending | `signoff run signoff/wvac.toml --record` |
-| flat timing across both levels, extracted | no miss | setup -21.5 ps at SS (func, 710 endpoints; fragment inputs and `flush_data`); hold -39.4 ps at FF (1,197; the east return station's registers from `u_slice3`, then the fragment inputs at -30.3 ps), the same in func and shift | `make flat-timing` |
+| flat timing across both levels, extracted | no miss | setup -20.2 ps at SS (func, 578 endpoints, the worst 50 of them fragment capture registers); hold -32.1 ps at FF (1,113, fragment inputs), the same in func and shift; 1,488 pins over the slew limit at SS inside the slices (worst 728.7 ps), 263 at FF | `make flat-timing` |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
@@ -91,17 +93,25 @@ Open:
   without wire, because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair
   now estimates them, and the slice keeps its signed-off rounds until its next rebuild
   (runs/top_repair_estimate.rst).
-- The top of the eighth build ends in SIGNOFF OPEN with 28 checks passing, on slack alone. Setup misses by
-  5.4 ps at SS on 11 endpoints (four fragment inputs, six `flush_data` registers from `flush_ready` and one
-  count-hits register). Hold misses by 24.3 ps at FF on 315 endpoints (20 east return station registers fed by
-  `u_slice3`, which keep 285 ps or more of setup at SS and which the hold steps left for a reason not read, and
-  the fragment inputs at -17.5 ps), by 16.7 ps at TT and by 9.8 ps at SS on the fragment inputs. Port
-  registers stand within 34.9 ps of the mean. The post-route repair's setup step only resizes cells, since its
-  buffering moves left touched nets on their placement estimate in the fifth and sixth builds (OpenROAD issue
-  6065), and its hold step is kept off the fragment inputs' paths. Of the figures listed before the ready-reset
-  repair of `a0afec5` (fifth and sixth builds), two are still worse: the ECO top's worst slew pin (0.403 ns against 0.352 ns) and
-  the flat hold at FF (-39.4 ps against -31.5 ps). The others (setup, hold at each corner, flat setup and the
-  top's slew pins) are better.
+- The top of the eighth build, with its hold ECO, ends in SIGNOFF OPEN with 28 checks passing, on slack
+  alone, and every miss is a fragment input: setup by 7.3 ps at SS on 6 endpoints, hold by 10.2 ps at SS, 17.5
+  ps at TT and 18.3 ps at FF. Port registers stand within 36.2 ps of the mean. The hold ECO
+  (runs/top_hold_eco.rst) put 292 delay cells at the east return station's registers and two drain FIFO scan
+  inputs, which the post-route hold step had left at -23.7 ps; it leaves endpoints fed from input ports alone,
+  since its cells at four fragment capture registers were legalized 35 um away and cost 78 ps of setup. The
+  post-route repair's setup step only resizes cells, since its buffering moves left touched nets on their
+  placement estimate in the fifth and sixth builds (OpenROAD issue 6065), and its hold step is kept off the
+  fragment inputs' paths. Of the figures listed before the ready-reset repair of `a0afec5` (fifth and sixth
+  builds), two are still worse: the ECO top's worst slew pin (0.406 ns against 0.352 ns, with 12 pins as
+  listed) and the flat hold at FF (-32.1 ps against -31.5 ps, on the fragment inputs). The others (setup,
+  hold at each corner, flat setup and the top's slew pins) are better.
+- The slices' input pins in the east pair see transitions far over the library's 320 ps limit: flat timing
+  finds 1,488 pins over it at SS inside the slices (worst 728.7 ps at a hold buffer behind `vec_word`) and 263
+  at FF. The top drives each bit of the east vector into both east slices on one long net, and the slices'
+  views give their input pins no slew limit, so neither the top's repair nor its sign-off sees those wires;
+  the slice was closed with a BUFx4 at each input. The same nets carry the ECO top's slew misses. A slew
+  limit on the views' input pins, so that the top's design repair buffers those wires, is the fix not yet
+  made, and it changes the top's layout from the global route on (runs/top_hold_eco.rst).
 - The fragment inputs' window is shut by construction (runs/top_input_window.rst, `make input-window`): the
   capture and reference registers part high in the clock tree and the capture branch's routed stage is mostly
   wire, so the capture registers move against the reference between SS and FF, and the 5% derate acts on both
@@ -115,11 +125,11 @@ Open:
   frozen core (`make eco-slice-replace`, 2 hours 51 minutes at 6 threads), it signs off: SIGNOFF PASS
   wvac_slice_eco with 29 checks, the frozen ports, pins, pin order and outline kept, setup +1.3 ps and hold
   +7.6 ps, the merge tree keeping 22.7 ps and the bank loop 66.6 ps of headroom after the change. The ECO
-  top (`make eco-top`: the eighth build's top on the ECO slice, its GDS merged again) ends in SIGNOFF OPEN
-  with 27 checks passing, levels and IR among them (each ECO slice at its own run's 89.9 mW): the frozen
-  top's own slack misses (hold at FF -17.5 ps on the ECO slice's views), 10 slew pins over 0.32 ns at SS
-  (worst 0.403 ns, a BUFx2 into both east slices' `vec_word[920]`, whose pin the ECO slice loads 3.9 times as
-  much as the frozen slice) that resizing their drivers in the top would mend, and a frozen check that stops
+  top (`make eco-top`: the eighth build's top with its hold ECO on the ECO slice, its GDS merged again) ends in
+  SIGNOFF OPEN with 27 checks passing, levels and IR among them (each ECO slice at its own run's 89.9 mW): the
+  frozen top's own slack misses, 12 slew pins over 0.32 ns at SS (worst 0.406 ns, a BUFx2 into both east
+  slices' `vec_word[920]`, whose pin the ECO slice loads 3.9 times as much as the frozen slice) that resizing
+  or buffering their drivers in the top would mend, and a frozen check that stops
   on a database equal to its start (a `tool:` row in signoff/pending; `make eco-top-frozen` stands in and finds
   the top's files byte for byte the frozen top's). No release is possible while the ECO top fails. The tie
   run stands as a second bench, since the design's bench holds the most runs that it may; it does not count
@@ -131,10 +141,11 @@ Open:
   machine (three make jobs), before the ECO steps joined it. No later build is a whole run in one piece: the
   fifth was stopped in the top's post-route repair and its top finished from the next commit, the seventh
   ran its stages as separate targets while its top's flow was mended (runs/top_rtl_mend.rst), and the eighth
-  laid out only the top, its post-route repair from a commit later than its other stages. The hand-off views
-  (`make handoff`, runs/handoff_views.rst) were last built on the fifth build and its ECO, not on the seventh
-  or the eighth. The top's post-route repair routes every signal net again at once, since each of its incremental
-  routes in the earlier builds stopped on pin access (DRT-1231), whose cause was not found.
+  laid out only the top, its post-route repair and hold ECO from commits later than its other stages. The
+  hand-off views (`make handoff`, runs/handoff_views.rst) were last built on the fifth build and its ECO, not
+  on the seventh or the eighth. The top's post-route repair and hold ECO route every signal net again at once,
+  since each incremental route of the top's repair in the earlier builds stopped on pin access (DRT-1231),
+  whose cause was not found.
 - The slice's mutant survivors are listed in runs/mutants.rst. They change no output of the top, and the slice has
   no bench of its own that could see them.
 - Chains 0 to 15 end on one top flop beside their scan_out port, after the slice's chain, because a west slice
@@ -143,12 +154,13 @@ Open:
 - The top's back end stops hold repair at global route after 500 rounds, and its detailed route after 20
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
-- `make flat-timing` fails on negative slack, and failed so in the eighth build (setup -21.5 ps at SS, hold
-  -39.4 ps at FF on the east return station's registers fed by `u_slice3`, which keep 285 ps of setup for a
-  delay cell that was not placed; listed in signoff/pending). It takes the mean clock arrival over the slices'
-  registers too, so its port budgets sit later than in the top's sign-off. In shift mode it now holds
-  `scan_en` at the scan flops while the shift SDC is read, and its shift figures equal the functional ones
-  where they were 98.5 ps worse at FF in the fourth build.
+- `make flat-timing` fails on negative slack and on pins over the slew limit, and failed so on this layout
+  (setup -20.2 ps at SS, hold -32.1 ps at FF on the fragment inputs, 1,488 slew pins at SS; listed in
+  signoff/pending). It takes the input delays from the mean clock arrival over the slices' registers too, so
+  its port budgets sit 11.7 ps later than in the top's sign-off at SS and 14.7 ps earlier at FF, and it reads
+  the fragment inputs 13.8 ps worse in hold at FF than the sign-off does. In shift mode it holds `scan_en` at
+  the scan flops while the shift SDC is read, and its shift figures equal the functional ones where they were
+  98.5 ps worse at FF in the fourth build.
 - The top's post-route setup repair took HB cells, which the dont-use list excludes, for buffers once the
   design held SLVT HB delay cells (12 to 16 cells, one at 102.5 ps on 11 fF); why was not found, and the
   repair now turns them back (FLW 146).
@@ -165,7 +177,7 @@ platform in `$FLOW_HOME/platforms/asap7`, read where it lies. Python 3.11 runs t
     make wvac_slice-place    # slice from synthesis through placement
     make wvac-place          # top, on the slice's placed views
     make wvac_slice-final    # slice clock tree, routing, post-route repair, fill, GDS and its views for the top
-    make wvac-gds            # top back end on the routed slice's views, with its post-route repair, to GDS
+    make wvac-gds            # top back end on the routed slice's views, with its post-route repair and hold ECO, to GDS
     make eco-source          # the compare-rule ECO's patched copy under build/eco/src
     make eco-slice-place     # the ECO's cones copied into the routed slice and placed (make eco-slice routes on)
     make eco-slice-replace   # the ECO slice re-placed from the patched RTL in the frozen core, to its views
