@@ -80,7 +80,7 @@ $(TOP_DIR)/5_2_repair.odb: $(TOP_DIR)/stamps/repair
 # HOLD ECO
 # Delay cells at the hold endpoints that the post-route repair left, on the repaired top's extracted
 # parasitics, and then a full route of every signal net on the kept guides, as after the repair.
-TOP_HOLD_ECO_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/hold_eco.tcl flow/lib/post_route_repair.tcl \
+TOP_HOLD_ECO_INPUTS := $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/wvac/hold_eco.tcl flow/wvac/input_delay.tcl flow/lib/post_route_repair.tcl \
   flow/lib/full_route.tcl flow/lib/corners.tcl flow/wvac/cts.tcl flow/wvac/route.tcl flow/wvac/hold_guard.tcl
 $(TOP_DIR)/stamps/hold_eco: $(TOP_DIR)/5_2_repair.odb $(TOP_HOLD_ECO_INPUTS) FORCE
 	$(top_backend_stamp)

@@ -38,13 +38,7 @@ set eco_delay_cell HB3xp67_ASAP7_75t_SL
 set eco_delay_small_cell HB1xp67_ASAP7_75t_SL
 set eco_passes 4
 
-proc endpoint_slack {pin delay corner} {
-  set path [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $corner] 0]
-  if {$path eq ""} {
-    return 1e30
-  }
-  return [get_property $path slack]
-}
+source flow/wvac/input_delay.tcl
 
 set unchanged {}
 foreach inst [$design getInsts] {
