@@ -51,7 +51,9 @@ at 229 east return station registers, 4 at two drain FIFO scan inputs fed by the
 within 4.3 um of their loads.
 
 The post-route repair ran again first, since a comment in its script had changed after the eighth build,
-and wrote a database byte for byte equal to the eighth build's.
+and wrote a database byte for byte equal to the eighth build's. Commit ``534baf5`` takes the stage's slack
+helper from the input delay script; the stage, run again on the same database at 8 threads, wrote a placed
+database byte for byte equal to that of ``9d3acea``.
 
 Results
 -------
@@ -112,7 +114,9 @@ Two figures are still worse than those listed before the ready-reset repair:
   ``vec_word[920]`` of both east slices, and the pin count is 12, as listed.
 
 ``make scan-shift`` (21 chains), ``make targets`` (8 passed) and ``make ir-shares-eco`` pass on this layout.
-``make handoff``, one ``make signoff`` in one piece and the congestion picture were not run.
+``make handoff``, one ``make signoff`` in one piece and the congestion picture were not run. The threshold
+trim that ends the slice's flow was not tried on the top: its script reads the block's repair settings before
+the database, and the top's settings query the netlist, so it stops there (STA-1570).
 
 Slew at the slices' input pins
 ------------------------------

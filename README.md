@@ -22,7 +22,8 @@ netlists come out the same at the later commits, so their later stages did not r
 off on the eighth build's RTL. The top was laid out again from the RTL of commit `1015e3d`, with the flow of
 commit `906ff44` up to its detailed route, its post-route repair from `5e40ee1` (which gave a database byte for
 byte equal to the one that `be71601` had made), and its hold ECO, final stage and GDS from `9d3acea`; the top's
-and the ECO top's sign-off ran at `9d3acea`. The slice and the ECO slice are signed off (SIGNOFF PASS); the top
+and the ECO top's sign-off ran at `9d3acea`. Commit `534baf5` changes the hold ECO's script without changing its
+result (its placed database came out byte for byte the same), so a rebuild runs that stage again. The slice and the ECO slice are signed off (SIGNOFF PASS); the top
 and the ECO top are not (SIGNOFF OPEN: slack, and for the ECO top slew and its frozen check, each listed in
 signoff/pending), so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the
 RTL.
