@@ -23,9 +23,9 @@ off on the eighth build's RTL. The top was laid out again from the RTL of commit
 commit `906ff44` up to its detailed route, its post-route repair from `5e40ee1` (which gave a database byte for
 byte equal to the one that `be71601` had made), and its hold ECO, final stage and GDS from `9d3acea`; the top's
 and the ECO top's sign-off ran at `9d3acea`. Commit `534baf5` changes the hold ECO's script without changing its
-result (its placed database came out byte for byte the same), so a rebuild runs that stage again. The slice and the ECO slice are signed off (SIGNOFF PASS); the top
-and the ECO top are not (SIGNOFF OPEN: slack, and for the ECO top slew and its frozen check, each listed in
-signoff/pending), so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the
+result (its placed database came out byte for byte the same), so a rebuild runs that stage again. The slice
+and the ECO slice are signed off (SIGNOFF PASS); the top and the ECO top are not (SIGNOFF OPEN: slack, and for
+the ECO top slew and its frozen check, each listed in signoff/pending), so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the
 RTL.
 
 | target | specification | measured | run |
@@ -106,9 +106,9 @@ Open:
   builds), two are still worse: the ECO top's worst slew pin (0.406 ns against 0.352 ns, with 12 pins as
   listed) and the flat hold at FF (-32.1 ps against -31.5 ps, on the fragment inputs). The others (setup,
   hold at each corner, flat setup and the top's slew pins) are better.
-- The slices' input pins in the east pair see transitions far over the library's 320 ps limit: flat timing
-  finds 1,488 pins over it at SS inside the slices (worst 728.7 ps at a hold buffer behind `vec_word`) and 263
-  at FF. The top drives each bit of the east vector into both east slices on one long net, and the slices'
+- The slices' input pins, nearly all in the east pair, see transitions far over the library's 320 ps limit:
+  flat timing finds 1,488 pins over it at SS inside the slices (worst 728.7 ps at a hold buffer behind
+  `vec_word[453]`) and 263 at FF. The top drives each bit of the east vector into both east slices on one long net, and the slices'
   views give their input pins no slew limit, so neither the top's repair nor its sign-off sees those wires;
   the slice was closed with a BUFx4 at each input. The same nets carry the ECO top's slew misses. A slew
   limit on the views' input pins, so that the top's design repair buffers those wires, is the fix not yet
