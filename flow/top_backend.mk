@@ -90,6 +90,7 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/stamps/hold_eco
 	$(call top_backend_openroad,5_3_hold_eco_route_full,flow/lib/full_route.tcl,REPAIR_ROUND=2)
 
 # FILL, FINAL DATABASE AND GDS
+# The final database then gets its threshold trim, which changes no wire, as the slice's does.
 # TOP_FINAL_SOURCE = eco takes the hold ECO's database to the final stage (repair the repaired one), in a
 # folder of its own where 5_route.odb links to it, as for the slice. The GDS takes the slice's layout from the routed
 # slice, so it waits for that run.
@@ -101,7 +102,7 @@ TOP_FINAL_DIR := $(TOP_DIR)/final_from_$(TOP_FINAL_SOURCE)
 $(if $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)),,$(error TOP_FINAL_SOURCE must be route, repair or eco, not $(TOP_FINAL_SOURCE)))
 
 $(TOP_DIR)/stamps/final: $(TOP_FINAL_DB_$(TOP_FINAL_SOURCE)) $(wvac_COMMON) $(TOP_SLICE_VIEWS) flow/lib/finish.tcl \
-    flow/lib/corners.tcl FORCE
+    flow/lib/corners.tcl flow/lib/final_trim.tcl flow/wvac/trim.tcl flow/wvac/repair.tcl FORCE
 	$(top_backend_stamp)
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(TOP_DIR)/stamps/final
 ifeq ($(TOP_FINAL_SOURCE),route)
@@ -113,6 +114,7 @@ else
 	$(call top_backend_openroad,6_final,flow/lib/finish.tcl,BLOCK_DIR=$(TOP_FINAL_DIR))
 	mv $(TOP_FINAL_DIR)/6_final.odb $(TOP_FINAL_DIR)/6_final.def $(TOP_FINAL_DIR)/6_final.v $(TOP_FINAL_DIR)/6_final.spef $(TOP_DIR)/
 endif
+	$(call top_backend_openroad,6_final_trim,flow/lib/final_trim.tcl)
 
 $(TOP_DIR)/stamps/gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/lib/gds.py FORCE
 	$(top_backend_stamp)

@@ -1,8 +1,12 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source flow/$block/repair.tcl
 set corners {SS FF}
 read_db $block_dir/6_final.odb
+# The top's repair settings query the netlist, and the top keeps its trim margins in a file of their own.
+source flow/$block/repair.tcl
+if {[file exists flow/$block/trim.tcl]} {
+  source flow/$block/trim.tcl
+}
 read_corner_libraries $corners
 foreach corner $corners {
   read_spef -corner $corner $block_dir/6_final.spef
