@@ -137,8 +137,8 @@ ECO top's own static drop, VDD / VSS                 1.27% / 1.06% (estimate)   
 ECO build, both levels, VDD / VSS                    1.94% / 1.69% (estimate)    ``make ir-shares-eco``
 ===================================================  ==========================  ===========================
 
-Every figure in this table comes from the eighth build with the top's hold ECO (records *One-edge core reset and
-the eighth build* and *Hold ECO on the routed top, and slew at the slices' input pins*), whose slices are the
+Every figure in this table comes from the eighth build with the top's hold ECO and threshold trim (records
+*One-edge core reset and the eighth build* and *Hold ECO on the routed top, and slew at the slices' input pins*), whose slices are the
 seventh build's signed off again. The ECO slice's drop equals the frozen slice's to the figures
 shown.
 
@@ -239,26 +239,24 @@ Known misses and estimates
 ==========================
 
 The slice and the ECO slice are signed off and the top and the ECO top are not, so the block is not signed
-off. In the eighth build with the top's hold ECO (records *One-edge core reset and the eighth build* and *Hold
-ECO on the routed top, and slew at the slices' input pins*) both slices' runs end in SIGNOFF PASS, and both
-tops' in SIGNOFF OPEN, every miss being listed in the project's pending list:
+off. In the eighth build with the top's hold ECO and threshold trim (records *One-edge core reset and the
+eighth build* and *Hold ECO on the routed top, and slew at the slices' input pins*) both slices' runs end in
+SIGNOFF PASS, and both tops' in SIGNOFF OPEN, every miss being listed in the project's pending list:
 
 ===========================================  ==============================================================
 Miss                                         Figure
 ===========================================  ==============================================================
-top setup at SS                              -7.3 ps, 6 endpoints, fragment inputs
-top hold                                     -10.2 ps at SS, -17.5 ps at TT and -18.3 ps at FF (323
-                                             endpoints), fragment inputs, in both modes
+top hold                                     -10.2 ps at SS (1 endpoint), -13.1 ps at TT and -17.4 ps at
+                                             FF (315 endpoints), fragment inputs, in both modes
 ECO top data pins over the slew limit at SS  12 (worst 0.406 ns); none on the frozen slice's views
-flat timing across both levels               setup -20.2 ps at SS, hold -32.1 ps at FF (fragment inputs)
+flat timing across both levels               setup -9.4 ps at SS, hold -31.2 ps at FF (fragment inputs)
 slices' input pins, flat                     1,488 pins inside the slices over the 320 ps slew limit at SS
                                              (worst 728.7 ps), nearly all behind the east pair's
                                              input pins
 ===========================================  ==============================================================
 
-Read against the budgets, the fragment inputs' setup miss means that the fragment source would have to
-present its outputs about 7 ps earlier than its budget allows, and the hold miss that it would have to hold
-them about 18 ps past the mean clock arrival at FF, until the block is mended. The other misses are not on a
+Read against the budgets, the fragment inputs' hold miss means that the fragment source would have to hold
+its outputs about 18 ps past the mean clock arrival at FF, until the block is mended. Their setup meets. The other misses are not on a
 port. The slices' input pins see the slow edges because their views carry no slew limit, so a top that
 instantiates the slice elsewhere must hold those wires to the library's limit by its own means. The fragment inputs' window is set by the 5% derate on the whole clock latency with no common-path
 credit, and by the capture registers' clock offsets from the mean, which have opposite signs at SS and FF

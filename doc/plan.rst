@@ -727,7 +727,7 @@ than 11 ps) while its setup at SS keeps 30 ps beyond the cell. Only those cells 
 signal net is routed again. Endpoints fed from input ports are left out, because in the full input station
 such a cell was legalized 35 um from its pin (runs/top_hold_eco.rst).
 
-The slice's final database then gets a threshold trim. A cell's three flavours share footprint and pins, so
+Each level's final database then gets a threshold trim. A cell's three flavours share footprint and pins, so
 a swap changes no wire: a setup miss at SS takes its path's cells to a faster flavour and a hold miss at FF to a
 slower one, and a swap stays only where its endpoint gains and the other check through the cell keeps its
 margin (3 ps of setup, 2 ps of hold).

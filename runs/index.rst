@@ -133,6 +133,9 @@ hold ECO                       top    hold ECO       -7.2      --        -18.0 F
 hold ECO                       top    final          -7.7      --        -18.3 FF   0         0    --          top_hold_eco.rst
 hold ECO                       top    sign-off       -7.3      -21       -18.3 FF   0         0    7,462       top_hold_eco.rst
 hold ECO, ECO top              top    sign-off       -7.3      -21       -18.3 FF   0         0    7,462       top_hold_eco.rst
+hold ECO and trim              top    final          +3.0      --        -17.5 FF   0         0    --          top_hold_eco.rst
+hold ECO and trim              top    sign-off       +3.4      0         -17.4 FF   0         0    7,462       top_hold_eco.rst
+hold ECO and trim, ECO top     top    sign-off       +3.4      0         -17.4 FF   0         0    7,462       top_hold_eco.rst
 =============================  =====  =============  ========  ========  =========  ========  ===  ==========  ===========================
 
 Hold is the worst at FF after repair; the top's global-route rows of the third pass are before repair, which was stopped in
@@ -148,7 +151,8 @@ without the post-route setup step is the same routed database repaired again, an
 inputs' (clk -27.7 ps, TNS -717.6 ps). The ECO slice rows in the frozen core are the flow's reports up to
 its sign-off row. The eighth build's rows up to its final row are the flow's reports (WNS the worst group at SS);
 its repair row is the flow's estimate after the repair without the fragment input guard, which was stopped there.
-The hold ECO rows are the flow's reports on the eighth build's repaired top; the hold ECO row is the estimate
+The hold ECO rows are the flow's reports on the eighth build's repaired top, and the trim's final row the flow's
+report after the threshold trim (WNS the worst group at SS); the hold ECO row is the estimate
 before the route, and the first final row is the run that still let delay cells onto fragment capture
 registers.
 
@@ -156,7 +160,7 @@ The latest slice placement (+11.5 ps, merge +62.3 ps, bank loop +86.2 ps, 47,451
 same commit as the top's fenced placement. The top's area in its report (77,368 um2, 69%) counts the four slices.
 
 runs/signoff.csv holds the main figures of each level's latest full sign-off run, all from the eighth build (the
-top's and the ECO top's after its hold ECO), as is the README's table. Each run wrote its own rows with ``signoff run --record``; the top's and the ECO top's
+top's and the ECO top's after its hold ECO and threshold trim), as is the README's table. Each run wrote its own rows with ``signoff run --record``; the top's and the ECO top's
 ran side by side in two checkouts with the same RTL, flow and constraints, and their rows were joined into
 one file.
 

@@ -9,11 +9,11 @@ wvac,core_area_um2,111721
 wvac,die_area_um2,112929
 wvac,excepted_endpoints,316
 wvac,exceptions,16
-wvac,hold_slack_ns,-0.018252
+wvac,hold_slack_ns,-0.017393
 wvac,max_delays_ns,15.889
 wvac,period_ns,0.889
-wvac,power_mw,393.722
-wvac,setup_slack_ns,-0.007298
+wvac,power_mw,393.717
+wvac,setup_slack_ns,0.003419
 wvac,synth_cells,30142
 wvac,timed_endpoints,53868
 wvac,wire_length_um,972184
@@ -27,11 +27,11 @@ wvac_eco,core_area_um2,111721
 wvac_eco,die_area_um2,112929
 wvac_eco,excepted_endpoints,316
 wvac_eco,exceptions,16
-wvac_eco,hold_slack_ns,-0.018252
+wvac_eco,hold_slack_ns,-0.017393
 wvac_eco,max_delays_ns,15.889
 wvac_eco,period_ns,0.889
-wvac_eco,power_mw,404.229
-wvac_eco,setup_slack_ns,-0.007298
+wvac_eco,power_mw,404.225
+wvac_eco,setup_slack_ns,0.003419
 wvac_eco,synth_cells,30142
 wvac_eco,timed_endpoints,53868
 wvac_eco,wire_length_um,972184

@@ -84,39 +84,79 @@ The worst endpoints that the sign-off reports are fragment capture registers at 
 flow's final report on the same layout every other path group meets (``clk`` +2.2 ps at SS and +3.5 ps at
 FF), so no east return station register misses any more.
 
-================================================  =====================  =====================  ==================
-Figure                                            eighth build           with the hold ECO      listed before the
-                                                                                                ready-reset repair
-================================================  =====================  =====================  ==================
-top setup at SS                                   -5.4 ps (11)           -7.3 ps (6)            -43.3 ps
-top hold at SS / TT / FF                          -9.8 / -16.7 / -24.3   -10.2 / -17.5 / -18.3  -26.9 / -31.3 /
-                                                                                                -35.1
-top data pins over the slew limit                 none                   none                   2 (0.325 ns)
-ECO top data pins over the slew limit             10 (0.403 ns)          12 (0.406 ns)          12 (0.352 ns)
-ECO top hold at FF                                -17.5 ps               -18.3 ps               --
-flat setup / hold across both levels              -21.5 / -39.4 ps       -20.2 / -32.1 ps       -43.3 / -31.5 ps
-port registers from the mean at SS                34.9 ps                36.2 ps                --
-clock slew at TT                                  53.2 ps                51.2 ps                --
-block power, top / ECO top (estimate)             393.7 / 404.2 mW       393.7 / 404.2 mW       --
-top's own IR drop, VDD / VSS (estimate)           1.24% / 1.03%          1.24% / 1.03%          --
-================================================  =====================  =====================  ==================
+The figures of this sign-off, and of the next after the threshold trim, are compared in the table at the
+end of the next section.
 
-Two figures are still worse than those listed before the ready-reset repair:
+``make scan-shift`` (21 chains), ``make targets`` (8 passed) and ``make ir-shares-eco`` passed on this layout,
+and ``make flat-timing`` failed (setup -20.2 ps, hold -32.1 ps at ``capture_word[995]``, both on fragment
+inputs, and the slew pins below).
 
-- Flat hold at FF, -32.1 ps against -31.5 ps, at ``capture_word[995]``. The 50 worst of the 1,113 failing
-  endpoints that the report lists are all fragment capture registers, and no east return station register
-  is among them (the rest are not listed). Flat timing
-  reads these paths 13.8 ps worse than the top's sign-off, because it takes the input delay from the mean
-  clock arrival over every register, the slices' included (395.8 ps at FF against the top's 410.5 ps), so
-  the fragment words arrive at 370.2 ps there and at 384.0 ps in the sign-off. The fragment inputs' window
-  is the one described in runs/top_input_window.rst.
-- The ECO top's worst slew pin, 0.406 ns against 0.352 ns. The driver is the same BUFx2 on
-  ``vec_word[920]`` of both east slices, and the pin count is 12, as listed.
+Threshold trim
+--------------
 
-``make scan-shift`` (21 chains), ``make targets`` (8 passed) and ``make ir-shares-eco`` pass on this layout.
-``make handoff``, one ``make signoff`` in one piece and the congestion picture were not run. The threshold
-trim that ends the slice's flow was not tried on the top: its script reads the block's repair settings before
-the database, and the top's settings query the netlist, so it stops there (STA-1570).
+The worst hold misses left are fragment capture registers that keep setup room at SS (``make input-window``:
+``capture_word[995]`` at -18.3 ps of hold at FF with 62.1 ps of setup, ``capture_word[930]`` at -17.5 ps with
+52.5 ps), so the top's final stage now ends with the slice's threshold trim (commit ``a13d3d9``). It swaps the
+cells of a failing path to another flavour of the same footprint, which changes no wire, and keeps a swap only
+where its endpoint gains and the other check through the cell keeps its margin (3 ps of setup, 2 ps of hold).
+The trim script read the block's repair settings before the database, and the top's settings query the
+netlist (STA-1570), so it now reads the database first and takes the top's margins from a file of their own.
+
+That change to the script made the slice's and the ECO slice's final stages run again. Both wrote databases
+and DEFs byte for byte equal to those of their sign-off runs; their SPEFs carry the date, so their views were
+written again.
+
+::
+
+    [INFO FLW-0136] threshold trim: 75 swaps for setup, 182 for hold
+
+==============================  ========  ============  ==========  ===========  ============
+Flow report                     clk       fragment      count       hold, clk    hold, inputs
+                                          inputs        stage       (FF)         (FF)
+==============================  ========  ============  ==========  ===========  ============
+final, before the trim          +2.2      -7.7          +5.3        +3.5         -18.3
+final, after the trim           +3.1      +3.0          +5.3        +3.5         -17.5
+==============================  ========  ============  ==========  ===========  ============
+
+In the first sign-off runs on the trimmed layout (commit ``a13d3d9``) the top met setup, and its slack check
+failed on the pending list's setup row alone, which nothing failed any more, so both runs were stopped. With
+the setup rows removed (``7a3b952``), both sign-offs ran again in full: the top ends in SIGNOFF OPEN with 28 checks passing, on hold alone, and the ECO top in
+SIGNOFF OPEN with 27, on hold, slew and its frozen check::
+
+    top      setup/func/SS: met, worst +3.4 ps at u_input_station.capture_word[424]
+    top      hold/func/SS: -0.010239 ns, frag_word[930] to u_input_station.capture_word[930]; 1 of 26358 endpoints miss
+    top      hold/func/FF: -0.017393 ns, frag_word[930] to u_input_station.capture_word[930]; 315 of 26358 endpoints miss
+    ECO top  slew/func/SS: 12 pins over; worst place13964/Y 0.4063 ns (at most 0.32)
+
+``make flat-timing`` reads setup -9.4 ps at SS and hold -31.2 ps at FF (``capture_word[930]``), with the same
+slew pins. Flat timing reads the fragment inputs about 14 ps worse than the top's sign-off, because it takes
+the input delay from the mean clock arrival over every register, the slices' included (395.8 ps at FF against
+the top's 410.5 ps before the trim), and the fragment words arrive that much earlier there. ``make scan-shift``
+(21 chains), ``make targets`` and ``make ir-shares-eco`` pass on the trimmed layout.
+
+================================================  =====================  =====================  =====================  ==================
+Figure                                            eighth build           with the hold ECO      with the hold ECO      listed before the
+                                                                                                and the trim           ready-reset repair
+================================================  =====================  =====================  =====================  ==================
+top setup at SS                                   -5.4 ps (11)           -7.3 ps (6)            +3.4 ps                -43.3 ps
+top hold at SS / TT / FF                          -9.8 / -16.7 / -24.3   -10.2 / -17.5 / -18.3  -10.2 / -13.1 / -17.4  -26.9 / -31.3 /
+                                                                                                                       -35.1
+top data pins over the slew limit                 none                   none                   none                   2 (0.325 ns)
+ECO top data pins over the slew limit             10 (0.403 ns)          12 (0.406 ns)          12 (0.406 ns)          12 (0.352 ns)
+ECO top hold at FF                                -17.5 ps               -18.3 ps               -17.4 ps               --
+flat setup / hold across both levels              -21.5 / -39.4 ps       -20.2 / -32.1 ps       -9.4 / -31.2 ps        -43.3 / -31.5 ps
+port registers from the mean at SS                34.9 ps                36.2 ps                36.2 ps                --
+clock slew at TT                                  53.2 ps                51.2 ps                51.2 ps                --
+block power, top / ECO top (estimate)             393.7 / 404.2 mW       393.7 / 404.2 mW       393.7 / 404.2 mW       --
+top's own IR drop, VDD / VSS (estimate)           1.24% / 1.03%          1.24% / 1.03%          1.24% / 1.03%          --
+================================================  =====================  =====================  =====================  ==================
+
+One figure is still worse than those listed before the ready-reset repair: the ECO top's worst slew pin,
+0.406 ns against 0.352 ns, with 12 pins as listed. Its driver is a BUFx2 on ``vec_word[920]`` of both east
+slices, whose pin the ECO slice loads with 12.4 fF against the frozen slice's 3.2 fF. Flat hold, -31.2 ps
+against -31.5 ps, is within the listed figure by 0.3 ps.
+
+``make handoff``, one ``make signoff`` in one piece and the congestion picture were not run.
 
 Slew at the slices' input pins
 ------------------------------

@@ -14,19 +14,21 @@ Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Every figure below comes from the eighth build with the top's hold ECO (runs/top_short_reset.rst,
-runs/top_hold_eco.rst), made on this machine with the stages started as separate `make` targets and the sign-off
-runs as the `signoff run` commands of `make signoff`, not as one `make signoff`. The slice and the re-placed ECO
-slice are the seventh build's, made from an empty build folder at commit `8743d37` (runs/top_rtl_mend.rst); their
-netlists come out the same at the later commits, so their later stages did not run again, and both were signed
-off on the eighth build's RTL. The top was laid out again from the RTL of commit `1015e3d`, with the flow of
-commit `906ff44` up to its detailed route, its post-route repair from `5e40ee1` (which gave a database byte for
-byte equal to the one that `be71601` had made), and its hold ECO, final stage and GDS from `9d3acea`; the top's
-and the ECO top's sign-off ran at `9d3acea`. Commit `534baf5` changes the hold ECO's script without changing its
-result (its placed database came out byte for byte the same), so a rebuild runs that stage again. The slice
-and the ECO slice are signed off (SIGNOFF PASS); the top and the ECO top are not (SIGNOFF OPEN: slack, and for
-the ECO top slew and its frozen check, each listed in signoff/pending), so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the
-RTL.
+Every figure below comes from the eighth build with the top's hold ECO and threshold trim
+(runs/top_short_reset.rst, runs/top_hold_eco.rst), made on this machine with the stages started as separate
+`make` targets and the sign-off runs as the `signoff run` commands of `make signoff`, not as one `make signoff`.
+The slice and the re-placed ECO slice are the seventh build's, made from an empty build folder at commit
+`8743d37` (runs/top_rtl_mend.rst); their netlists come out the same at the later commits, so their earlier
+stages did not run again, and both were signed off on the eighth build's RTL. Their final stages ran again at
+`a13d3d9` and wrote databases and DEFs byte for byte equal to those signed off. The top was laid out again from
+the RTL of commit `1015e3d`, with the flow of commit `906ff44` up to its detailed route, its post-route repair
+from `5e40ee1` (a database byte for byte equal to the one that `be71601` had made), its hold ECO from `9d3acea`,
+and its final stage with the threshold trim and its GDS from `a13d3d9`. Commit `534baf5` changed the hold ECO's
+script without changing its result (its placed database came out byte for byte the same), so the final stage
+ran with make's `-o` on the hold ECO's database, and a rebuild runs that stage again. The top's and the ECO
+top's sign-off ran at `7a3b952`. The slice and the ECO slice are signed off (SIGNOFF PASS); the top and the ECO
+top are not (SIGNOFF OPEN: hold, and for the ECO top slew and its frozen check, each listed in signoff/pending),
+so the design is not signed off. The table's ECO rows rest on the ECO's patched copy of the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,21 +52,21 @@ RTL.
 | slice full sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC on sampled windows) | `signoff run signoff/wvac_slice.toml --record` |
 | ECO slice full sign-off, frozen core | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen ports, pins, pin order and outline kept; setup +1.3 ps, hold +7.6 ps; die 17,778 um2) | `signoff run signoff/wvac_slice_eco.toml --record`, runs/eco_layout.rst |
 | ECO slice merge and bank-loop headroom after the change | within the 60 ps kept (DR-5) | +22.7 / +66.6 ps (flow, extracted, final layout; estimate) | runs/eco_layout.rst |
-| ECO top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (levels and IR among them): the top's slack misses as below, 12 slew pins over 0.32 ns at SS (worst 0.406 ns), and the frozen check, which stops on a database equal to its start (tool row; `make eco-top-frozen` passes) | `signoff run signoff/wvac_eco.toml --record`, runs/top_hold_eco.rst |
+| ECO top full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed (levels and IR among them): the top's slack misses as below, 12 slew pins over 0.32 ns at SS (worst 0.406 ns), and the frozen check, which stops on a database equal to its start (tool row; `make eco-top-frozen` passes); setup met | `signoff run signoff/wvac_eco.toml --record`, runs/top_hold_eco.rst |
 | ECO top static IR drop | 2% (the top's share of 3%) | VDD 1.27%, VSS 1.06%, each ECO slice at its run's 89.9 mW (block 404.2 mW); with the ECO slice's 0.67% and 0.64%, 1.94% and 1.69% of the 3% in all (estimate) | ECO top sign-off and `make ir-shares-eco` |
-| top setup at SS, 889 ps, extracted | no miss | -7.3 ps, 6 endpoints, fragment inputs | top sign-off |
-| top hold, extracted | no miss | -18.3 ps at FF (323 endpoints), -17.5 ps at TT (49), -10.2 ps at SS (10), fragment inputs | top sign-off |
+| top setup at SS, 889 ps, extracted | no miss | +3.4 ps (met) | top sign-off |
+| top hold, extracted | no miss | -17.4 ps at FF (315 endpoints), -13.1 ps at TT (23), -10.2 ps at SS (1), fragment inputs | top sign-off |
 | top global-route overflow | none | 0 | runs/top_short_reset.rst |
 | top detailed route | no marker | 0 markers, also after the full routes that follow the post-route repair and the hold ECO | runs/top_short_reset.rst, runs/top_hold_eco.rst |
 | top clock | port registers within 44.5 ps of the mean, clock slew 60 ps at TT | port registers 36.2 ps at SS (met); clock slew 51.2 ps at TT (met) | top sign-off |
-| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF OPEN with 28 checks passing (electrical, levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir, clocks among them); slack open in signoff/pending | `signoff run signoff/wvac.toml --record` |
-| flat timing across both levels, extracted | no miss | setup -20.2 ps at SS (func, 578 endpoints, the worst 50 of them fragment capture registers); hold -32.1 ps at FF (1,113, fragment inputs), the same in func and shift; 1,488 pins over the slew limit at SS inside the slices (worst 728.7 ps), 263 at FF | `make flat-timing` |
+| top GDS and full sign-off | both modes, every check | GDS merged with the slice's; SIGNOFF OPEN with 28 checks passing (electrical, levels, DRC on sampled windows, LVS, routing, equiv, rtl, ir, clocks among them); hold open in signoff/pending | `signoff run signoff/wvac.toml --record` |
+| flat timing across both levels, extracted | no miss | setup -9.4 ps at SS (func, 672 endpoints, the worst fragment capture registers); hold -31.2 ps at FF (1,127, fragment inputs), the same in func and shift; 1,488 pins over the slew limit at SS inside the slices (worst 728.7 ps), 263 at FF | `make flat-timing` |
 | scan chains | every chain shifts, length and polarity | slice 4 of 4, top 17 of 17, on the final netlists | `make scan-shift` |
 | slice utilization | 48% | 54.0% in the final layout (core as planned for 48%) | `make targets` on the final slice |
 | slice outline | about 2:1 | 187.1 x 95.0 um (1.97) | `scripts/check_targets.sh` |
 | top outline | about 2:1 | 462.7 x 244.1 um (1.90) | `scripts/check_targets.sh` |
 | channels | at most 10 um | widest 8.2 um (final) | `scripts/check_targets.sh` |
-| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 3.3% of all cells, 4.8% without fill (final) | `make targets` |
+| SLVT share | at most 32% of cells | slice 1.1% of all cells, 1.9% without fill; top 3.7% of all cells, 5.0% without fill (final) | `make targets` |
 
 Figures that rest on the bank macro's typical-only Liberty (every timing figure of the slice, its IR drop and its
 power) are estimates.
@@ -94,18 +96,20 @@ Open:
   without wire, because the resizer has no parasitics source after `read_spef` (EST-0027); the top's repair
   now estimates them, and the slice keeps its signed-off rounds until its next rebuild
   (runs/top_repair_estimate.rst).
-- The top of the eighth build, with its hold ECO, ends in SIGNOFF OPEN with 28 checks passing, on slack
-  alone, and every miss is a fragment input: setup by 7.3 ps at SS on 6 endpoints, hold by 10.2 ps at SS, 17.5
-  ps at TT and 18.3 ps at FF. Port registers stand within 36.2 ps of the mean. The hold ECO
+- The top of the eighth build, with its hold ECO and threshold trim, ends in SIGNOFF OPEN with 28 checks
+  passing, on hold alone, all on fragment inputs: -10.2 ps at SS on one endpoint, -13.1 ps at TT and -17.4 ps
+  at FF. Setup meets (+3.4 ps at SS), and port registers stand within 36.2 ps of the mean. The hold ECO
   (runs/top_hold_eco.rst) put 292 delay cells at the east return station's registers and two drain FIFO scan
-  inputs, which the post-route hold step had left at -23.7 ps; it leaves endpoints fed from input ports alone,
-  since its cells at four fragment capture registers were legalized 35 um away and cost 78 ps of setup. The
+  inputs, which the post-route hold step had left at -23.7 ps; it leaves endpoints fed from input ports
+  alone, since its cells at four fragment capture registers were legalized 35 um away and cost 78 ps of
+  setup. The threshold trim then swapped 257 cells to another flavour, which took the fragment inputs'
+  setup from -7.7 to +3.0 ps in the flow's report and their hold at FF from -18.3 to -17.5 ps. The
   post-route repair's setup step only resizes cells, since its buffering moves left touched nets on their
   placement estimate in the fifth and sixth builds (OpenROAD issue 6065), and its hold step is kept off the
   fragment inputs' paths. Of the figures listed before the ready-reset repair of `a0afec5` (fifth and sixth
-  builds), two are still worse: the ECO top's worst slew pin (0.406 ns against 0.352 ns, with 12 pins as
-  listed) and the flat hold at FF (-32.1 ps against -31.5 ps, on the fragment inputs). The others (setup,
-  hold at each corner, flat setup and the top's slew pins) are better.
+  builds), one is still worse: the ECO top's worst slew pin (0.406 ns against 0.352 ns, with 12 pins as
+  listed). The others (setup and hold at each corner, flat setup and hold, and the top's slew pins) are
+  better.
 - The slices' input pins, nearly all in the east pair, see transitions far over the library's 320 ps limit:
   flat timing finds 1,488 pins over it at SS inside the slices (worst 728.7 ps at a hold buffer behind
   `vec_word[453]`) and 263 at FF. The top drives each bit of the east vector into both east slices on one long net, and the slices'
@@ -156,10 +160,10 @@ Open:
   iterations, so that a pass ends within a working session.
 - DRC runs on sampled windows, and the scan shift check is zero-delay.
 - `make flat-timing` fails on negative slack and on pins over the slew limit, and failed so on this layout
-  (setup -20.2 ps at SS, hold -32.1 ps at FF on the fragment inputs, 1,488 slew pins at SS; listed in
+  (setup -9.4 ps at SS, hold -31.2 ps at FF on the fragment inputs, 1,488 slew pins at SS; listed in
   signoff/pending). It takes the input delays from the mean clock arrival over the slices' registers too, so
-  its port budgets sit 11.7 ps later than in the top's sign-off at SS and 14.7 ps earlier at FF, and it reads
-  the fragment inputs 13.8 ps worse in hold at FF than the sign-off does. In shift mode it holds `scan_en` at
+  its port budgets sit about 12 ps later than in the top's sign-off at SS and 14 ps earlier at FF, and it reads
+  the fragment inputs about 14 ps worse in hold at FF than the sign-off does. In shift mode it holds `scan_en` at
   the scan flops while the shift SDC is read, and its shift figures equal the functional ones where they were
   98.5 ps worse at FF in the fourth build.
 - The top's post-route setup repair took HB cells, which the dont-use list excludes, for buffers once the
